@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, each time from the requirements and the plan alone. Every finding came with a failing case worked through the plan. The table keeps the case, its severity, the fix and the test or run that covers it. "Open" marks a finding whose fix or whose covering run does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Over a slice the top has only M7, running north to south. Six lanes and a warp stream would cross x = 182 um through channels that hold about 1,750 M4 and M6 tracks, and the upper channels carried two lanes each.
+     - high
+     - Slices take their quad on the east edge. Slices 5 and 7 abut the spine, lanes 1 to 3 run down vertical channels, lanes 0, 4 and 6 take one horizontal channel each, and a channel was added at the south arm's east end.
+     - Wire count per channel from the placed top, and the global-route congestion map.
+   * - R2
+     - A quad sent just before the off request is seen reaches a FIFO after the drain check and is destroyed by the slice reset. Its credit never returns, and nine such events stall the lane.
+     - high
+     - The sequencer first clears an accept flag at the edge register and the drain waits for empty edge registers. A quad that arrives with the flag clear is dropped, counted and credited at once.
+     - Testbench run ``power``.
+   * - R3
+     - ``rst_n`` alone in mid-traffic clears the credits held inside the block, and re-granting nine would overrun a FIFO if the tile buffer kept its own.
+     - high
+     - The same ``rst_n`` resets the tile buffer's counters. The block grants nine credits per lane after its reset.
+     - Testbench run ``reset``.
+   * - R4
+     - A sequencer reset to running opens the clamps onto an unpowered domain. One reset to off and waiting for a falling request edge never powers up when the request is already low.
+     - high
+     - Reset to off and act on the level of the synchronised request.
+     - Testbench run ``power`` (power-up with the request low, ``rst_n`` pulse while off). The clamp simulation is open.
+   * - R5
+     - Draw state sampled at ``tile_first`` or per slice applies a later update to the last quads of a tile.
+     - high
+     - One draw-state copy per tile tag, taken when the first lane starts the tile and carried with each quad.
+     - Testbench run ``promote``.
+   * - R6
+     - With a plain toggle crossing, the word after a reset depends on whether the number of earlier writes was odd or even.
+     - medium
+     - One transfer is forced after each reset, from either side.
+     - Testbench runs ``regs`` (``cfg_rst_n`` after odd and even write counts) and ``reset``.
+   * - R7
+     - The nine-cycle limit counted to the first invocation, so a 13-invocation quad took ten cycles.
+     - medium
+     - The limit ends at the last invocation. The pipeline was re-cut so the last write ends in cycle 4 + ceil(n/W), which needs W of 4 or more.
+     - Testbench run ``sixteen`` (bound at the port). The latency script at the warp buffer is open.
+   * - R8
+     - One credit per beat of eight quads lets one heavy lane hold back all eight slices.
+     - medium
+     - One valid, first and credit per lane, and a lane order that rotates by one each quad row.
+     - Testbench run ``mixed``.
+   * - R9
+     - Order is free across slices, so warps of two tiles with equal positions cannot be told apart at a port.
+     - medium
+     - A 2-bit tile tag in each record, and a rule against starting tile t+2 before every lane has started t+1, flagged when broken.
+     - Testbench run ``order`` and the scoreboard, which keys on the tag.
+   * - R10
+     - The plan stated the port assignment two ways.
+     - medium
+     - Port 0 takes slices 0, 1, 4 and 6, and port 1 takes 2, 3, 5 and 7.
+     - The scoreboard checks every warp's port in every run.
+   * - R11
+     - A centred bump array leaves four sites outside the slices, and the top's VDD current then drops about 37 mV over thin straps. The IR split gave the slice more than a block needs.
+     - high
+     - The array origin is chosen to put lines of sites in the spine and the south channel. The split is 0.4% in a slice and 2.0% at the top.
+     - Open: the bump map script and the top's IR run.
+   * - R12
+     - The size bar of 1.5 times ``cells`` and the missing crossing bound made the limits easier than the requirements.
+     - medium
+     - ``max_delay_ns`` of one gclk period is locked at the top. ``cells`` stays at twice the estimate, and the crossings are listed in the project's configuration.
+     - First synthesis cell counts against the estimates (runs table). The crossings check is open.
+   * - R13
+     - The edge-heavy workload delivers a quarter warp per slice per cycle and runs the tile bus at half rate, so a stream of two-invocation quads draws more power.
+     - medium
+     - Both streams' power is measured, and IR is signed off at the higher.
+     - Testbench run ``two_inv`` gives the stream. Its power figure is open.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A drop and a pop on one lane in one cycle would share a one-bit credit pulse, and the lane would lose a credit for good. The same happens while the grant after reset is still running.
+     - high
+     - A pending-credit counter per lane takes grants, drops and pops, two in one cycle if needed, and sends one pulse per cycle until it is empty.
+     - Testbench run ``power`` (drops and pops together) and the tile buffer model's check that credits never exceed nine and all nine return.
+   * - C2
+     - With lanes 0 and 1 heavy (four invocations) and the rest light, the block needs 14 invocations per cycle, under the ports' 16, but port 0 is asked for 10 and carries 8. Slices 0 and 1 fall to about 0.75 quads per cycle.
+     - medium
+     - Open. The binding of slices to ports stays as planned, and the specification states that a slice's rate is bounded by its own port. Letting the west slices use the eastward link needs a change of the merge, the pins and the channel counts, and a new review.
+     - Testbench run ``mixed`` prints each slice's accept rate in this pattern.
+   * - C3
+     - After ``rst_n`` alone the acknowledge rises while the request is low. A controller that then raises the request would see a stale acknowledge, switch the supply off during the on sequence, and the clamps would open onto an unpowered domain.
+     - high
+     - The controller may change the request only while the acknowledge equals it. The request's synchroniser resets to 1, and a request of 1 during the on sequence returns the sequencer to the off state.
+     - Testbench run ``power``.
+   * - C4
+     - If the tile buffer leaves reset a few cycles after the block, the first credit pulses are lost and the lane runs below rate until the next reset.
+     - medium
+     - The grant starts 16 cycles after the rising edge of ``rst_n``, and the tile buffer must be out of reset by then.
+     - Testbench run ``reset``, with the tile buffer's release at that limit.
+   * - C5
+     - An asynchronous reset assertion reaches the cfg-side word registers on different edges, so the gclk side can capture a word that is partly programmed and partly reset.
+     - medium
+     - Each reset synchroniser drives the synchronous resets through two more plain flops, so assertion reaches every register on one edge and is timed.
+     - Setup timing of the reset trees, and the crossings check's reset scheme (open until the first sign-off run).

@@ -1,0 +1,191 @@
+Shading-rate selector interface
+===============================
+
+The block ``srs_top`` takes quads of per-sample primitive IDs from the tile buffer on eight lanes, turns each quad into pixel-shader invocations, packs the invocations into warps of eight and sends the warps to the shader cores on two dispatch ports. Lane i is served by slice i. Draw state is written over a request/acknowledge register port on its own clock. The slices sit on a switched supply (VDD_MS), which the block switches on and off under a handshake with the chip's power controller.
+
+This note gives everything that is visible at the block's ports and registers. It is the reference for the testbench and its model.
+
+Ports
+-----
+
+All ports except the scan ports are sampled or driven on the rising edge of the clock named in the table.
+
+=================  =====  =====  ========  ====================================================================
+Port               Dir    Width  Clock     Function
+=================  =====  =====  ========  ====================================================================
+``gclk``           in     1      --        main clock, 1.125 GHz
+``rst_n``          in     1      async     active-low reset of the gclk domain, slices included
+``cfg_clk``        in     1      --        register port clock, 250 MHz, asynchronous to ``gclk``
+``cfg_rst_n``      in     1      async     active-low reset of the cfg_clk domain
+``tile_valid``     in     8      gclk      lane i carries a quad in this cycle
+``tile_first``     in     8      gclk      the quad on lane i is the lane's first quad of a tile
+``tile_data``      in     2560   gclk      lane i is bits [320i+319:320i]
+``tile_credit``    out    8      gclk      each cycle high returns one quad credit of lane i
+``disp0_valid``    out    1      gclk      dispatch port 0 holds a warp
+``disp0_data``     out    400    gclk      the warp on port 0
+``disp0_ready``    in     1      gclk      the shader side takes the warp on port 0
+``disp1_valid``    out    1      gclk      dispatch port 1 holds a warp
+``disp1_data``     out    400    gclk      the warp on port 1
+``disp1_ready``    in     1      gclk      the shader side takes the warp on port 1
+``reg_req``        in     1      cfg_clk   register request
+``reg_we``         in     1      cfg_clk   the request is a write
+``reg_addr``       in     4      cfg_clk   register word address
+``reg_wdata``      in     32     cfg_clk   write data
+``reg_ack``        out    1      cfg_clk   the request is done
+``reg_rdata``      out    32     cfg_clk   read data, valid while ``reg_ack`` is high
+``pwr_off_req``    in     1      async     the power controller asks for VDD_MS off (1) or on (0)
+``pwr_off_ack``    out    1      async     slices clamped and safe to switch off (1), or running (0)
+``scan_en``        in     1      --        scan shift enable
+``test_mode``      in     1      --        test mode, static
+``scan_in``        in     88     --        scan chain inputs
+``scan_out``       out    88     --        scan chain outputs
+=================  =====  =====  ========  ====================================================================
+
+In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. ``scan_out`` then carries no defined value.
+
+Quads and samples
+-----------------
+
+A quad is a 2x2 block of pixels with four samples in each pixel. A lane's 320 bits hold sixteen 20-bit sample IDs. Sample s occupies bits [20s+19:20s] of the lane. Sample s belongs to pixel p = s / 4 and is sample s mod 4 of that pixel. Pixels are numbered 0 (upper left), 1 (upper right), 2 (lower left) and 3 (lower right).
+
+The ID ``20'hFFFFF`` marks an empty sample, which no primitive covers. Every other value is a primitive ID.
+
+Invocations
+-----------
+
+Each quad is turned into invocations as follows.
+
+- A pixel is an edge pixel when its four sample IDs are not all equal. A pixel with some empty samples and some covered ones is an edge pixel.
+- A sample is promoted when the quad's draw state has ``PROMOTE_EDGES`` set, the sample lies in an edge pixel and the sample is not empty.
+- Every promoted sample gives one per-sample invocation. Its coverage has only the sample's own bit set.
+- The samples that are neither empty nor promoted are grouped by ID. Each group gives one quad invocation whose coverage has a bit set for every sample of the group.
+- The leader of an invocation is its lowest sample index. The invocations of one quad are emitted in ascending order of their leaders.
+
+A quad gives 0 to 16 invocations. A quad whose samples are all empty gives none.
+
+Each invocation is a 50-bit record.
+
+=======  ===============  ==========================================================
+Bits     Field            Contents
+=======  ===============  ==========================================================
+19:0     ``prim_id``      primitive ID
+35:20    ``coverage``     bit s set for each sample s of the invocation
+45:36    ``quad_pos``     quad position in the tile, {row[4:0], column[4:0]}
+46       ``per_sample``   the invocation is a promoted sample
+48:47    ``tile_tag``     tile sequence number modulo 4
+49       ``valid``        the slot holds an invocation
+=======  ===============  ==========================================================
+
+Warps
+-----
+
+A warp is eight record slots of 50 bits. Slot j is bits [50j+49:50j] of ``dispN_data``. The slots are filled in order, starting at slot 0, with the invocations of one slice in the order in which they were made. Unused slots of a partial warp are all zero.
+
+A slice closes its open warp when one of these happens:
+
+- the warp holds eight invocations;
+- every invocation of the last quad of a tile on the slice's lane (the lane's 128th quad of the tile) has been written, so a warp never holds invocations of two tiles;
+- ``WARP_TIMEOUT`` is not zero, and no invocation has been written for that many cycles (the warp closes within four cycles after that);
+- the power-off sequence drains the block.
+
+An empty warp is never sent. A quad's invocations may be split over two warps.
+
+Tiles and lanes
+---------------
+
+A tile is 64 by 64 pixels, which is 32 by 32 quads. Each lane carries 128 quads of each tile. Lane i carries, in this order, for each quad row r from 0 to 31 and each group g from 0 to 3, the quad in row r and column 8g + ((i + r) mod 8). The block counts the quads of each lane to find each quad's position. ``tile_first`` must be set on exactly every 128th quad of a lane, starting with the first quad after reset. A quad with ``tile_first`` set restarts the lane's count at position 0 of a new tile.
+
+Each tile has a 2-bit tag, its sequence number modulo 4, counted on each lane from 0 for the first tile after ``rst_n``.
+
+The tile buffer must not start tile t+2 on any lane before every lane has started tile t+1. The block sets ``ORDER_ERROR`` when this is broken. It sets ``FRAMING_ERROR`` when ``tile_first`` is set on a quad other than a lane's 128th, or missing on one. The block goes on working after either error, and keeps its quad count and tag as ``tile_first`` says, but the positions, tags and draw state of the quads then carry no defined value.
+
+Draw state
+----------
+
+The block holds one copy of the draw state for each tile tag. The copy is taken from ``DRAW_STATE`` when the first lane starts the tile, and every quad of the tile is processed with that copy. A write to ``DRAW_STATE`` therefore applies from the next tile that no lane has started. A tile started 40 gclk cycles or more after ``reg_ack`` of the write uses the new word. A tile started earlier uses either the old or the new word.
+
+``WARP_TIMEOUT`` acts on every slice at once, within 40 gclk cycles of ``reg_ack`` of the write, and is not held per tile.
+
+Credits and flow control
+------------------------
+
+Each lane has nine credits. The tile buffer sends a quad on a lane only when it holds a credit of that lane, and spends the credit. Each cycle with ``tile_credit[i]`` high returns one credit. A credit is due back to the tile buffer when the slice takes the quad into processing, or at once when the quad is dropped. Credits that fall due in one cycle are queued, and the queue sends at most one pulse per cycle, so no credit is lost.
+
+The tile buffer's credit counters start at zero at ``rst_n``. The block sends no credit pulse during reset or in the first 16 gclk cycles after the rising edge of ``rst_n``, then returns nine credits on each lane, one per cycle. The tile buffer must be out of reset 16 cycles after the rising edge of ``rst_n``.
+
+A slice takes one quad per cycle while its quads give four invocations or fewer and its dispatch port takes its warps. A quad with n invocations occupies its slice's compactor for ceil(n/4) cycles.
+
+The last invocation of a quad is written into a warp buffer at most 9 cycles after the quad stood on the ``tile_*`` pins, counting the cycle in which it stood there as the first, when the quad finds its slice empty and a free warp buffer. When the port is also free, the warp that holds this invocation is on the dispatch port at most 14 cycles after the quad stood on the pins.
+
+Dispatch ports
+--------------
+
+Port 0 carries the warps of slices 0, 1, 4 and 6, and port 1 those of slices 2, 3, 5 and 7. A warp is taken in a cycle in which ``dispN_valid`` and ``dispN_ready`` are both high. While ``dispN_valid`` is high and ``dispN_ready`` low, ``dispN_valid`` and ``dispN_data`` hold. The warps of one slice leave on its port in the order in which they were closed. The order between slices is free. Each port serves its four slices in turn and skips a slice that has no closed warp, so when all four have warps waiting, each gets a quarter of the port's warps. ``disp0_valid`` and ``disp1_valid`` are low while ``rst_n`` is low.
+
+At the peak, where every quad gives four invocations and both ports are always ready, the block dispatches 16 invocations per cycle.
+
+Register port
+-------------
+
+A request is made by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``. The requester holds them until it sees ``reg_ack`` high, which the block raises for exactly one cycle, no earlier than the cycle after the request was first seen. A write takes effect at that edge, and ``reg_rdata`` is valid in the same cycle. The requester may present the next request in the cycle after ``reg_ack``. A request held high across ``reg_ack`` is taken as a new request. ``reg_ack`` stays low while ``cfg_rst_n`` is low, and requests made during that time are ignored.
+
+==========  ============  ======  ======  ==========================================================
+Address     Name          Bits    Access  Function
+==========  ============  ======  ======  ==========================================================
+0x0         DRAW_STATE    0       RW      ``PROMOTE_EDGES``: promote the samples of edge pixels
+0x0         DRAW_STATE    15:8    RW      ``WARP_TIMEOUT``: idle cycles before a partial warp closes, 0 never
+0x1         STATUS        0       RO      ``ORDER_ERROR``, sticky
+0x1         STATUS        1       RO      ``FRAMING_ERROR``, sticky
+0x1         STATUS        2       RO      ``SLICES_ON``: the slices are powered and running
+0x1         STATUS        31:16   RO      ``DROP_COUNT``: quads dropped while slices were not running, saturating
+==========  ============  ======  ======  ==========================================================
+
+Other bits of these registers read as 0 and ignore writes. Other addresses read as 0 and ignore writes. All fields reset to 0: ``DRAW_STATE`` by ``cfg_rst_n``, ``STATUS`` by ``rst_n``. ``STATUS`` is a copy of gclk-side state, at most 40 gclk cycles old when read.
+
+Power sequencing
+----------------
+
+The power controller may change ``pwr_off_req`` only while ``pwr_off_ack`` equals it. The block acts on the level of the request.
+
+- Off state: the clamps are closed, the slices are held in reset with their clock stopped, and ``pwr_off_ack`` is 1. A request of 0 starts the on sequence.
+- On sequence: the slice clock starts with the slice reset held, the reset is released, the clamps open, the block starts accepting quads and ``pwr_off_ack`` falls. If the request returns to 1 before ``pwr_off_ack`` falls, the block goes back to the off state.
+- Running: a request of 1 starts the off sequence.
+- Off sequence: the block stops accepting quads, waits until the edge registers, slices and dispatch stages are empty, with every partial warp sent, then closes the clamps, asserts the slice reset, stops the slice clock and raises ``pwr_off_ack``.
+
+``pwr_off_ack`` changes within 64 gclk cycles of a change of ``pwr_off_req``, in the on sequence and whenever the off sequence's drain takes at most a few cycles. VDD_MS may be switched off only while ``pwr_off_ack`` is 1.
+
+A quad that arrives while the block is not accepting is dropped. Its credit is returned at once and ``DROP_COUNT`` counts it. Its ``tile_first`` still counts for positions, tags and draw-state copies.
+
+While the clamps are closed, every signal from the slices reads as 0 in the always-on logic.
+
+Resets
+------
+
+``rst_n`` resets the gclk domain: edge registers, credit queues, tile counters, draw-state copies, ``STATUS``, the dispatch stages and the power sequencer, which starts in the off state. The slices are reset through the sequencer. The cfg_clk domain keeps ``DRAW_STATE``, and the block reloads it after ``rst_n``, so tiles started after the on sequence use the programmed word. The tile buffer and the shader side are reset by the same ``rst_n``.
+
+``cfg_rst_n`` resets the cfg_clk domain. ``DRAW_STATE`` returns to 0, and the gclk domain takes that word too, within 40 gclk cycles of the rising edge of ``cfg_rst_n``. Quads and warps keep flowing during ``cfg_rst_n``.
+
+Both resets are asserted asynchronously and released synchronously inside the block. Every register that takes reset through its data input sees the assertion on the same clock edge.
+
+Test mode
+---------
+
+With ``test_mode`` at 1, the clamps are open, the slice clock runs and the slice reset is released, whatever the power sequencer's state. ``scan_en`` at 1 shifts every chain by one bit a clock. Chains of the gclk domain, slices included, shift on ``gclk``, and the chain of the cfg_clk domain on ``cfg_clk``.
+
+Where requests meet
+-------------------
+
+========================================================  ===============================================================
+Case                                                      Outcome
+========================================================  ===============================================================
+``DRAW_STATE`` written during a tile                      the running tiles keep their copy; the next new tile takes the word, as under Draw state
+Two writes to ``DRAW_STATE`` in quick succession          the last word reaches the gclk side; a tile may see the first
+Register read of ``STATUS`` as an error is set            the read returns the old or the new value
+Warps of several slices ready on one port                 round robin, order between slices free
+A drop and a slice's pop on one lane in one cycle         both credits are returned, one pulse a cycle
+A quad during each step of the on or off sequence         accepted only while running, otherwise dropped and credited
+A lane starting tile t+2 early                            ``ORDER_ERROR`` set, processing goes on
+``rst_n`` alone                                           gclk domain reset, credits re-granted, ``DRAW_STATE`` reloaded
+``cfg_rst_n`` alone                                       ``DRAW_STATE`` and its gclk copy return to 0, traffic goes on
+``pwr_off_req`` rising during the on sequence             back to the off state, ``pwr_off_ack`` stays 1
+========================================================  ===============================================================
