@@ -1,0 +1,16 @@
+// Clock gate built from the kit's integrated clock gating cell.
+module srs_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .CLK  (clk)
+  );
+
+endmodule

@@ -1,0 +1,40 @@
+// Warp register at a slice's output, with a ready that leaves from a flop.
+module srs_top_capture (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic [399:0] in_data,
+  output logic         in_ready,
+  output logic         out_valid,
+  output logic [399:0] out_data,
+  input  logic         out_take
+);
+
+  logic load;
+  logic valid_next;
+
+  // The slice sees a registered ready, so the register takes a warp only
+  // when it is empty. One slice then gets at most a warp every other cycle,
+  // which is more than its compactor can fill.
+  assign load = in_valid && in_ready;
+  assign valid_next = load || (out_valid && !out_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      out_valid <= valid_next;
+      in_ready <= !valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= in_data;
+    end
+  end
+
+  take_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_take |-> out_valid);
+
+endmodule

@@ -1,0 +1,57 @@
+// Credit queues that return quad credits to the tile buffer.
+module srs_top_credit (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [7:0] drop,
+  input  logic [7:0] pop,
+  output logic [7:0] tile_credit
+);
+
+  // The synchronised reset is released on the fourth edge after rst_n rises.
+  // A grant at a count of 11 puts the first pulse on the pins after edge 17,
+  // one edge later than the 16 quiet cycles need, to cover a rise of rst_n
+  // right at an edge.
+  localparam logic [3:0] GRANT_COUNT = 4'd11;
+
+  logic [3:0] wait_count;
+  logic       granted;
+  logic       grant;
+
+  // INITIAL GRANT
+  assign grant = !granted && wait_count == GRANT_COUNT;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= 4'd0;
+      granted <= 1'b0;
+    end else if (grant) begin
+      granted <= 1'b1;
+    end else if (!granted) begin
+      wait_count <= wait_count + 4'd1;
+    end
+  end
+
+  // PENDING CREDITS PER LANE
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic [4:0] pending;
+    logic [4:0] pending_next;
+    logic       sending;
+
+    assign sending = pending != 5'd0;
+    assign pending_next = pending + {4'd0, drop[lane]} + {4'd0, pop[lane]} + (grant ? 5'd9 : 5'd0) - {4'd0, sending};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending <= 5'd0;
+        tile_credit[lane] <= 1'b0;
+      end else begin
+        pending <= pending_next;
+        tile_credit[lane] <= sending;
+      end
+    end
+
+    // Nine credits per lane, with room for a drop and a pop in flight
+    pending_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending <= 5'd11);
+  end
+
+endmodule
