@@ -1,0 +1,10 @@
+# SYNTHESIS AND LAYOUT TOOLS
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+FLOW_THREADS ?= 4
+
+# Synthesis takes its inputs from SYNTH_* variables of the environment.
+RUN_SYNTH = SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout scripts are OpenROAD Tcl.
+RUN_PNR = $(PNR_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit
