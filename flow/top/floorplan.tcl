@@ -1,0 +1,59 @@
+source flow/top/setup.tcl
+
+read_physical
+read_lef $slice_lef
+read_top_timing
+read_verilog $top_dir/synth.v
+link_design srs_top
+read_sdc constraints/srs_top_func.sdc
+set_kit_parasitics
+set_top_dont_use
+
+# FLAVOUR
+# Synthesis maps logic to the RVT library too, which is slower at the slow corner.
+# Every RVT cell but the instantiated ones is swapped for its LVT twin, which has
+# the same footprint and pins.
+set db [ord::get_db]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base] && ![is_kept $inst]} {
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+    incr swapped
+  }
+}
+puts "flavour: $swapped RVT cells swapped for LVT"
+
+# OUTLINE
+# The die is the L itself, so the notch holds no rows and its edges take pins.
+source flow/top/outline.tcl
+initialize_floorplan -site $site_name -die_area $die_outline -core_area $core_outline
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The router takes the bounding box for the die, so the notch is blocked on every
+# routing layer.
+set block [ord::get_db_block]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer \
+      [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
+      [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]
+  }
+}
+
+# SLICES
+source flow/top/macros.tcl
+
+# PINS
+source flow/top/pins.tcl
+
+# TAPS
+# Rows keep half a micron off the slices, so nearly all of each channel stays usable.
+set row_halo 0.54
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $row_halo -halo_width_y $row_halo
+
+# POWER GRID
+source flow/top/power_grid.tcl
+
+report_design_area
+write_db $top_dir/floorplan.odb

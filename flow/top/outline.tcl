@@ -1,0 +1,99 @@
+# SLICE SIZE
+set slice_master [[ord::get_db] findMaster srs_slice]
+if {$slice_master eq "NULL"} {
+  error "outline: no abstract of srs_slice is loaded"
+}
+set slice_side [ord::dbu_to_microns [$slice_master getWidth]]
+if {[$slice_master getHeight] != [$slice_master getWidth]} {
+  error "outline: srs_slice is [ord::dbu_to_microns [$slice_master getWidth]] by\
+    [ord::dbu_to_microns [$slice_master getHeight]] um, and the plan needs a square"
+}
+
+# PLACEMENT GRID
+set site "NULL"
+foreach library [[ord::get_db] getLibs] {
+  if {[set site [$library findSite $site_name]] ne "NULL"} {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set site_height [ord::dbu_to_microns [$site getHeight]]
+
+# Snaps a length to a whole number of steps. Lengths are counted in thousandths of
+# a step first, so that a length already on the grid is not lost to rounding.
+proc snap {length step mode} {
+  set steps [expr {round(1000.0 * $length / $step) / 1000.0}]
+  return [expr {int([$mode $steps]) * $step}]
+}
+proc down {x} { expr {floor($x)} }
+proc nearest {x} { expr {round($x)} }
+
+# CHANNELS
+# Channels may be at most 12 um wide, so every pitch is rounded down to the grid.
+set channel_limit 12.0
+set south_channel [snap $channel_limit $site_height down]
+set pitch_x [snap [expr {$slice_side + $channel_limit}] $site_width down]
+set pitch_y [snap [expr {$slice_side + $channel_limit}] $site_height down]
+set channel_x [expr {$pitch_x - $slice_side}]
+set channel_y [expr {$pitch_y - $slice_side}]
+
+# DIE
+set die_width [expr {4 * $pitch_x}]
+set die_height [expr {$south_channel + 3 * $pitch_y}]
+
+# Slice origins: the south arm holds 0 to 3, the west arm 4 to 7.
+set slice_origins [dict create]
+for {set index 0} {$index < 4} {incr index} {
+  dict set slice_origins $index [list [expr {$index * $pitch_x}] $south_channel]
+}
+dict set slice_origins 4 [list 0 [expr {$south_channel + $pitch_y}]]
+dict set slice_origins 5 [list $pitch_x [expr {$south_channel + $pitch_y}]]
+dict set slice_origins 6 [list 0 [expr {$south_channel + 2 * $pitch_y}]]
+dict set slice_origins 7 [list $pitch_x [expr {$south_channel + 2 * $pitch_y}]]
+
+# SPINE AND NOTCH
+# The spine is an L along the notch, its legs starting at the east edge of slices 5
+# and 7 and at the south edge of slices 4 and 5. The notch beyond it is a quarter
+# of the bounding box: (A - s)(B - s) = W H / 4, with A and B the spans beyond
+# the legs' starts.
+set spine_x [expr {$pitch_x + $slice_side}]
+set spine_y [expr {$south_channel + $pitch_y}]
+set span_x [expr {$die_width - $spine_x}]
+set span_y [expr {$die_height - $spine_y}]
+set quarter [expr {$die_width * $die_height / 4.0}]
+set spine_exact [expr {($span_x + $span_y - sqrt(($span_x - $span_y) ** 2 + $die_width * $die_height)) / 2.0}]
+
+# The notch's south edge goes to the nearest row, and its west edge to the site that
+# keeps the notch closest to the quarter.
+set notch_y [expr {$spine_y + [snap $spine_exact $site_height nearest]}]
+set notch_x [snap [expr {$die_width - $quarter / ($die_height - $notch_y)}] $site_width nearest]
+set spine_width_x [expr {$notch_x - $spine_x}]
+set spine_width_y [expr {$notch_y - $spine_y}]
+set notch_area [expr {($die_width - $notch_x) * ($die_height - $notch_y)}]
+
+set die_outline [list \
+  0 0 \
+  $die_width 0 \
+  $die_width $notch_y \
+  $notch_x $notch_y \
+  $notch_x $die_height \
+  0 $die_height]
+
+# Rows and rails stop short of the notch. The router's checker treats the notch as
+# an obstruction, and a rail that ends on its edge breaks end-of-line spacing.
+set notch_row_gap_x [expr {10 * $site_width}]
+set notch_row_gap_y [expr {2 * $site_height}]
+set core_outline [list \
+  0 0 \
+  $die_width 0 \
+  $die_width [expr {$notch_y - $notch_row_gap_y}] \
+  [expr {$notch_x - $notch_row_gap_x}] [expr {$notch_y - $notch_row_gap_y}] \
+  [expr {$notch_x - $notch_row_gap_x}] $die_height \
+  0 $die_height]
+
+puts [format "outline: slice %.3f um, channels %.3f x %.3f um, south channel %.3f um" \
+  $slice_side $channel_x $channel_y $south_channel]
+puts [format "outline: die %.3f x %.3f um, spine %.3f um (legs %.3f and %.3f)" \
+  $die_width $die_height $spine_exact $spine_width_x $spine_width_y]
+puts [format "outline: notch at (%.3f, %.3f), %.1f um2 against a quarter of %.1f um2 (%+.3f%%)" \
+  $notch_x $notch_y $notch_area $quarter [expr {100.0 * ($notch_area - $quarter) / $quarter}]]
