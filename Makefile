@@ -1,11 +1,44 @@
 # Letaba-SRS build: slice and top from RTL to placement, hand-off views, checks.
 .DEFAULT_GOAL := all
 
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 include tools/tools.mk
 include flow/slice.mk
 include tools/eqcheck.mk
 include flow/top.mk
+include tools/sim.mk
+include tests/clamp/clamp.mk
+include tests/reset_x/reset_x.mk
 
-.PHONY: all
+SIGNOFF ?= signoff
+CI_DIR := build/ci
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+TARGET_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+CHECK_TARGETS = CHECK_LEFS="$(TARGET_LEFS) $(2)" CHECK_LEVEL=$(1) CHECK_DEF=$(3) \
+  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl
+
+.PHONY: all ci ci-function-slice ci-function-top ci-early-slice ci-early-top ci-targets
 
 all: slice-abstract top-place
+
+# CI
+# The function checks of each level, the slice's flow through placement with its
+# equivalence check, the early sign-off of both levels and the floorplan targets.
+ci: ci-function-slice ci-function-top slice-eqcheck ci-early-slice ci-early-top ci-targets
+
+ci-function-%:
+	$(SIGNOFF) run signoff/srs_$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/$*_function
+
+ci-early-slice: $(SLICE_DIR)/placed.def
+	$(SIGNOFF) run signoff/srs_slice.toml --early $< --out $(CI_DIR)/slice_early
+
+ci-early-top: $(TOP_DIR)/placed.def
+	$(SIGNOFF) run signoff/srs_top.toml --early $< --out $(CI_DIR)/top_early
+
+ci-targets: $(SLICE_DIR)/floorplan.def $(SLICE_DIR)/placed.def $(TOP_DIR)/placed.def
+	$(call CHECK_TARGETS,slice_floorplan,,$(SLICE_DIR)/floorplan.def)
+	$(call CHECK_TARGETS,slice,,$(SLICE_DIR)/placed.def)
+	$(call CHECK_TARGETS,top,$(TOP_SLICE_LEF),$(TOP_DIR)/placed.def)
