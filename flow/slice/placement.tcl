@@ -1,10 +1,11 @@
 source flow/common.tcl
+source flow/checks.tcl
 set slice_dir $::env(SLICE_DIR)
 set density 0.62
 
 read_db $slice_dir/floorplan.odb
 read_timing_libraries slow
-read_sdc constraints/srs_slice_func.sdc
+read_sdc_strict constraints/srs_slice_func.sdc
 set_kit_parasitics
 set_kit_dont_use
 
@@ -29,6 +30,8 @@ detailed_placement
 optimize_mirroring
 improve_placement
 check_placement -verbose
+check_constraints $slice_dir/check_setup.rpt
+check_supplies
 source flow/slice/scan_check.tcl
 
 # REPORTS
