@@ -161,7 +161,7 @@ While the clamps are closed, every signal from the slices reads as 0 in the alwa
 Resets
 ------
 
-``rst_n`` resets the gclk domain: edge registers, credit queues, tile counters, draw-state copies, ``STATUS``, the dispatch stages and the power sequencer, which starts in the off state. The slices are reset through the sequencer. The cfg_clk domain keeps ``DRAW_STATE``, and the block reloads it after ``rst_n``, so tiles started after the on sequence use the programmed word. The tile buffer and the shader side are reset by the same ``rst_n``.
+``rst_n`` resets the gclk domain: edge registers, credit queues, tile counters, draw-state copies, ``STATUS``, the dispatch stages and the power sequencer, which starts in the off state. ``tile_credit``, ``disp0_valid`` and ``disp1_valid`` fall with ``rst_n``. The sequencer reaches the off state on the third gclk edge after ``rst_n`` falls, and ``pwr_off_ack`` rises with it, because the acknowledge must not rise before the clamps have closed. The slices are reset through the sequencer. The cfg_clk domain keeps ``DRAW_STATE``, and the block reloads it after ``rst_n``, so tiles started after the on sequence use the programmed word. The tile buffer and the shader side are reset by the same ``rst_n``.
 
 ``cfg_rst_n`` resets the cfg_clk domain. ``DRAW_STATE`` returns to 0, and the gclk domain takes that word too, within 40 gclk cycles of the rising edge of ``cfg_rst_n``. Quads and warps keep flowing during ``cfg_rst_n``.
 

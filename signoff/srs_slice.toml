@@ -1,0 +1,34 @@
+include = "signoff/srs_slice.limits.toml"
+design = "designs/srs_slice.json"
+
+[files]
+synth = "build/srs_slice/synth.v"
+def = "build/srs_slice/final.def"
+gds = "build/srs_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srs_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srs_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after the first placement"
+
+# Port budgets derived in the plan (Slice port budgets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]

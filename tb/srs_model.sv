@@ -1,0 +1,133 @@
+`timescale 1ns/1ps
+
+package srs_model;
+
+  localparam int LANES          = 8;
+  localparam int SAMPLES        = 16;
+  localparam int QUADS_PER_TILE = 128;
+  localparam int WARP_SLOTS     = 8;
+  localparam int CREDITS        = 9;
+
+  localparam logic [19:0] EMPTY_ID = 20'hFFFFF;
+
+  typedef logic [319:0] quad_t;
+  typedef logic [49:0]  record_t;
+
+  // RECORD FIELDS
+
+  function automatic logic [19:0] record_id(record_t record);
+    return record[19:0];
+  endfunction
+
+  function automatic logic [15:0] record_coverage(record_t record);
+    return record[35:20];
+  endfunction
+
+  function automatic logic [4:0] record_row(record_t record);
+    return record[45:41];
+  endfunction
+
+  function automatic logic [4:0] record_column(record_t record);
+    return record[40:36];
+  endfunction
+
+  function automatic logic record_per_sample(record_t record);
+    return record[46];
+  endfunction
+
+  function automatic logic [1:0] record_tag(record_t record);
+    return record[48:47];
+  endfunction
+
+  function automatic logic record_valid(record_t record);
+    return record[49];
+  endfunction
+
+  // LANES, SLICES AND PORTS
+
+  // Position of a lane's quad, counted from 0 at the lane's first quad of the tile.
+  function automatic logic [9:0] quad_position(int lane, int index);
+    int row;
+    int group;
+    int column;
+    row    = index / 4;
+    group  = index % 4;
+    column = 8 * group + ((lane + row) % 8);
+    return {row[4:0], column[4:0]};
+  endfunction
+
+  // Lane i covers the columns with column mod 8 == (i + row) mod 8.
+  function automatic int record_slice(record_t record);
+    int row;
+    int column;
+    row    = int'(record_row(record));
+    column = int'(record_column(record));
+    return ((column % 8) - (row % 8) + 8) % 8;
+  endfunction
+
+  function automatic int slice_port(int slice);
+    case (slice)
+      0, 1, 4, 6: return 0;
+      default:    return 1;
+    endcase
+  endfunction
+
+  // INVOCATIONS
+
+  // Records of one quad, ordered by leader (lowest sample index).
+  function automatic void make_records(input quad_t quad, input logic promote,
+                                       input logic [9:0] position, input logic [1:0] tag,
+                                       output record_t records [SAMPLES], output int count);
+    logic [19:0] id [SAMPLES];
+    logic        edge_pixel [4];
+    logic        promoted [SAMPLES];
+    logic        taken [SAMPLES];
+    logic [15:0] coverage;
+
+    for (int s = 0; s < SAMPLES; s++) begin
+      id[s]      = quad[20*s +: 20];
+      taken[s]   = 1'b0;
+      records[s] = '0;
+    end
+
+    for (int p = 0; p < 4; p++)
+      edge_pixel[p] = !(id[4*p] == id[4*p+1] && id[4*p] == id[4*p+2] && id[4*p] == id[4*p+3]);
+
+    for (int s = 0; s < SAMPLES; s++)
+      promoted[s] = promote && edge_pixel[s/4] && id[s] != EMPTY_ID;
+
+    count = 0;
+    for (int s = 0; s < SAMPLES; s++) begin
+      if (id[s] == EMPTY_ID || taken[s])
+        continue;
+      coverage = '0;
+      if (promoted[s]) begin
+        coverage[s] = 1'b1;
+        taken[s]    = 1'b1;
+      end else begin
+        for (int t = s; t < SAMPLES; t++)
+          if (!promoted[t] && id[t] == id[s]) begin
+            coverage[t] = 1'b1;
+            taken[t]    = 1'b1;
+          end
+      end
+      records[count] = {1'b1, tag, promoted[s], position, coverage, id[s]};
+      count++;
+    end
+  endfunction
+
+  function automatic int invocation_count(quad_t quad, logic promote);
+    record_t records [SAMPLES];
+    int      count;
+    make_records(quad, promote, 10'd0, 2'd0, records, count);
+    return count;
+  endfunction
+
+  function automatic string record_text(record_t record);
+    return $sformatf("v%0d tag%0d ps%0d row%0d col%0d cov%04h id%05h",
+                     record_valid(record), record_tag(record), record_per_sample(record),
+                     record_row(record), record_column(record), record_coverage(record),
+                     record_id(record));
+  endfunction
+
+endpackage

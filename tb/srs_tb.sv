@@ -1,0 +1,990 @@
+// Self-checking testbench of srs_top, one test per run.
+`timescale 1ns/1ps
+
+module srs_tb;
+  import srs_model::*;
+
+  // CLOCKS
+
+  real period;
+  logic gclk;
+  logic cfg_clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.8889;
+    gclk = 1'b0;
+    forever #(period / 2.0) gclk = ~gclk;
+  end
+
+  // cfg_clk is placed off the gclk grid on purpose
+  initial begin
+    cfg_clk = 1'b0;
+    #1.37;
+    forever #2.0 cfg_clk = ~cfg_clk;
+  end
+
+  // DESIGN
+
+  logic          rst_n;
+  logic          cfg_rst_n;
+  logic          buffer_rst_n;
+  logic [7:0]    tile_valid;
+  logic [7:0]    tile_first;
+  logic [2559:0] tile_data;
+  logic [7:0]    tile_credit;
+  logic          disp0_valid;
+  logic [399:0]  disp0_data;
+  logic          disp0_ready;
+  logic          disp1_valid;
+  logic [399:0]  disp1_data;
+  logic          disp1_ready;
+  logic          reg_req;
+  logic          reg_we;
+  logic [3:0]    reg_addr;
+  logic [31:0]   reg_wdata;
+  logic          reg_ack;
+  logic [31:0]   reg_rdata;
+  logic          pwr_off_req;
+  logic          pwr_off_ack;
+  logic          scan_en;
+  logic          test_mode;
+  logic [87:0]   scan_in;
+  logic [87:0]   scan_out;
+  logic          judge;
+
+  srs_top dut (
+    .gclk        (gclk),
+    .rst_n       (rst_n),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .tile_valid  (tile_valid),
+    .tile_first  (tile_first),
+    .tile_data   (tile_data),
+    .tile_credit (tile_credit),
+    .disp0_valid (disp0_valid),
+    .disp0_data  (disp0_data),
+    .disp0_ready (disp0_ready),
+    .disp1_valid (disp1_valid),
+    .disp1_data  (disp1_data),
+    .disp1_ready (disp1_ready),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .pwr_off_req (pwr_off_req),
+    .pwr_off_ack (pwr_off_ack),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH PARTS
+
+  srs_tb_tiles tiles (
+    .gclk         (gclk),
+    .rst_n        (rst_n),
+    .judge        (judge),
+    .buffer_rst_n (buffer_rst_n),
+    .tile_valid   (tile_valid),
+    .tile_first   (tile_first),
+    .tile_data    (tile_data),
+    .tile_credit  (tile_credit)
+  );
+
+  srs_tb_regs regs (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .judge     (judge),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  srs_tb_power power (
+    .gclk        (gclk),
+    .rst_n       (rst_n),
+    .judge       (judge),
+    .pwr_off_req (pwr_off_req),
+    .pwr_off_ack (pwr_off_ack)
+  );
+
+  srs_tb_scoreboard scoreboard (
+    .gclk        (gclk),
+    .rst_n       (rst_n),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .judge       (judge),
+    .tile_valid  (tile_valid),
+    .tile_first  (tile_first),
+    .tile_data   (tile_data),
+    .disp0_valid (disp0_valid),
+    .disp0_data  (disp0_data),
+    .disp0_ready (disp0_ready),
+    .disp1_valid (disp1_valid),
+    .disp1_data  (disp1_data),
+    .disp1_ready (disp1_ready),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .pwr_off_req (pwr_off_req),
+    .pwr_off_ack (pwr_off_ack)
+  );
+
+  // SHADER SIDE
+
+  int ready_percent [2];
+
+  always @(posedge gclk) begin
+    disp0_ready <= $urandom_range(99) < ready_percent[0];
+    disp1_ready <= $urandom_range(99) < ready_percent[1];
+  end
+
+  // RESULTS
+
+  string test;
+  int    seed;
+  int    max_errors;
+  int    errors;
+  int    timeout_word;       // WARP_TIMEOUT last written
+  bit    reg_traffic;
+  int    reg_gap;            // most idle cfg_clk cycles between background accesses
+
+  function automatic int total_errors();
+    return errors + tiles.errors + regs.errors + power.errors + scoreboard.errors;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL %0.3f ns test %s: %s", $realtime, test, text);
+  endfunction
+
+  task automatic finish_run(bit complete);
+    $display("cycles %0d, quads %0d %0d %0d %0d %0d %0d %0d %0d, invocations %0d, warps %0d/%0d, partial %0d, late quads taken %0d dropped %0d, worst latency %0d",
+             scoreboard.cycle, tiles.sent[0], tiles.sent[1], tiles.sent[2], tiles.sent[3], tiles.sent[4], tiles.sent[5],
+             tiles.sent[6], tiles.sent[7], scoreboard.invocations, scoreboard.port_warps[0],
+             scoreboard.port_warps[1], scoreboard.partial_warps, scoreboard.late_taken,
+             scoreboard.late_dropped, scoreboard.worst_latency);
+    scoreboard.promote_summary();
+    if (complete && total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", total_errors());
+    $finish;
+  endtask
+
+  always @(negedge gclk)
+    if (judge && total_errors() > 0 && total_errors() >= max_errors) begin
+      $display("stopping after %0d errors", total_errors());
+      finish_run(1'b0);
+    end
+
+  // HELPERS
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge gclk);
+  endtask
+
+  task automatic lanes(int low, int high, int percent = 100);
+    for (int i = 0; i < LANES; i++)
+      lane(i, low, high, percent);
+  endtask
+
+  task automatic lane(int i, int low, int high, int percent = 100);
+    tiles.count_low[i]    = low;
+    tiles.count_high[i]   = high;
+    tiles.send_percent[i] = percent;
+  endtask
+
+  task automatic traffic(bit on);
+    for (int i = 0; i < LANES; i++)
+      tiles.budget[i] = on ? (1 << 30) : 0;
+  endtask
+
+  task automatic ready(int percent0, int percent1);
+    ready_percent[0] = percent0;
+    ready_percent[1] = percent1;
+  endtask
+
+  task automatic write_draw_state(bit promote, int timeout);
+    regs.write(4'h0, {16'h0, 8'(timeout), 7'h0, promote});
+    tiles.promote_hint = promote;
+    timeout_word       = timeout;
+    @(negedge gclk);
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    regs.read(4'h1, value);
+    scoreboard.check_status(value, regs.ack_edge_time);
+    @(negedge gclk);
+  endtask
+
+  task automatic check_status_now();
+    logic [31:0] value;
+    read_status(value);
+  endtask
+
+  task automatic check_credits(string where);
+    for (int i = 0; i < LANES; i++)
+      if (tiles.credits[i] != CREDITS)
+        fail($sformatf("%s: lane %0d holds %0d credits, not %0d", where, i, tiles.credits[i], CREDITS));
+  endtask
+
+  task automatic wait_credits(int limit);
+    int waited;
+    bit full;
+    waited = 0;
+    do begin
+      full = 1'b1;
+      for (int i = 0; i < LANES; i++)
+        if (tiles.credits[i] != CREDITS)
+          full = 1'b0;
+      if (!full)
+        cycles(1);
+      waited++;
+    end while (!full && waited < limit);
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (scoreboard.outstanding() > 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  // Stop traffic, close the partial warps by timeout and see every quad and credit come back.
+  task automatic drain(string where);
+    traffic(1'b0);
+    ready(100, 100);
+    cycles(4);
+    if (timeout_word == 0)
+      write_draw_state(tiles.promote_hint, 3);
+    wait_quiet(1500);
+    cycles(60);
+    scoreboard.close_streams(where);
+    wait_credits(100);
+    check_credits(where);
+  endtask
+
+  task automatic hold_rst_n(int low_cycles, int buffer_delay);
+    @(negedge gclk);
+    #(period * 0.3);
+    rst_n        = 1'b0;
+    buffer_rst_n = 1'b0;
+    cycles(low_cycles);
+    rst_n = 1'b1;
+    cycles(buffer_delay);
+    buffer_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    int waited;
+    power.request(1'b0);
+    power.settle(waited);
+  endtask
+
+  task automatic power_off(bit long_drain);
+    int waited;
+    power.request(1'b1, long_drain);
+    power.settle(waited);
+  endtask
+
+  task automatic measure(int span, output real per_cycle, output real rate [LANES]);
+    longint invocations;
+    int     quads [LANES];
+    invocations = scoreboard.invocations;
+    for (int i = 0; i < LANES; i++)
+      quads[i] = scoreboard.lane_quads[i];
+    cycles(span);
+    per_cycle = real'(scoreboard.invocations - invocations) / span;
+    for (int i = 0; i < LANES; i++)
+      rate[i] = real'(scoreboard.lane_quads[i] - quads[i]) / span;
+  endtask
+
+  task automatic check_rates(real rate [LANES], real floor, string where);
+    for (int i = 0; i < LANES; i++)
+      if (rate[i] < floor)
+        fail($sformatf("%s: slice %0d accepts %0.3f quads a cycle, expected at least %0.2f", where, i, rate[i], floor));
+  endtask
+
+  // Release the tiles held at tile_limit so that the first new quad stands gap cycles after the ack.
+  task automatic release_after(real ack_time, int gap, int limit);
+    @(negedge gclk);
+    while ($realtime + 1.5 * period < ack_time + gap * period - 0.001)
+      @(negedge gclk);
+    tiles.tile_limit = limit;
+  endtask
+
+  task automatic wait_tiles_sent(int count, int limit);
+    int  waited;
+    bit  done;
+    waited = 0;
+    do begin
+      done = 1'b1;
+      for (int i = 0; i < LANES; i++)
+        if (tiles.started[i] < count || (tiles.started[i] == count && tiles.index[i] != 0))
+          done = 1'b0;
+      if (!done)
+        cycles(1);
+      waited++;
+    end while (!done && waited < limit);
+    if (!done)
+      fail($sformatf("tiles before %0d not sent in %0d cycles", count, limit));
+  endtask
+
+  // One quad on one lane into an idle block.
+  task automatic single_quad(int i, int count, int settle_cycles);
+    lane(i, count, count, 100);
+    tiles.budget[i] = 1;
+    cycles(settle_cycles);
+    if (tiles.budget[i] != 0)
+      fail($sformatf("lane %0d did not send its quad", i));
+  endtask
+
+  // REGISTER TRAFFIC IN THE BACKGROUND
+
+  initial begin
+    logic [31:0] value;
+    forever begin
+      @(negedge cfg_clk);
+      if (reg_traffic && cfg_rst_n) begin
+        case ($urandom_range(5))
+          0, 1: begin
+            regs.read(4'h1, value);
+            scoreboard.check_status(value, regs.ack_edge_time);
+          end
+          2: regs.read(4'h0, value);
+          3: regs.read(4'($urandom_range(15, 2)), value);
+          4: regs.write(4'($urandom_range(15, 2)), $urandom);
+          5: regs.write(4'h1, $urandom);
+        endcase
+        repeat ($urandom_range(reg_gap)) @(negedge cfg_clk);
+      end
+    end
+  end
+
+  // START
+
+  // Both resets fall at time 0, so that asynchronous resets see an edge from any start state.
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 5;
+    void'($urandom(seed));
+    errors       = 0;
+    rst_n        = 1'b1;
+    cfg_rst_n    = 1'b1;
+    buffer_rst_n = 1'b1;
+    #0;
+    rst_n        = 1'b0;
+    cfg_rst_n    = 1'b0;
+    buffer_rst_n = 1'b0;
+    scan_en      = 1'b0;
+    test_mode    = 1'b0;
+    scan_in      = '0;
+    judge        = 1'b0;
+    timeout_word = 0;
+    reg_traffic  = 1'b0;
+    reg_gap      = 6;
+    disp0_ready  = 1'b1;
+    disp1_ready  = 1'b1;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+  end
+
+  task automatic start_up();
+    cycles(2);
+    judge = 1'b1;
+    scoreboard.period = period;
+    cycles(14);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    @(negedge gclk);
+    rst_n = 1'b1;
+    cycles(16);
+    buffer_rst_n = 1'b1;
+    cycles(30);
+    check_credits("credit grant after reset");
+    power_on();
+    cycles(2);
+  endtask
+
+  // WATCHDOG
+
+  initial begin
+    #(20.0 * 1000);
+    $display("BENCH FAIL watchdog: test %s still running after 20 us", test);
+    finish_run(1'b0);
+  end
+
+  // TESTS
+
+  // Every quad gives four invocations and both ports always take: the peak.
+  task automatic test_workload();
+    real per_cycle;
+    real rate [LANES];
+    write_draw_state(1'b1, 0);
+    cycles(45);
+    lanes(4, 4);
+    traffic(1'b1);
+    cycles(300);
+    measure(1024, per_cycle, rate);
+    $display("FIGURE invocations_per_cycle %0.3f", per_cycle);
+    if (per_cycle < 15.0)
+      fail($sformatf("peak of %0.3f invocations a cycle, below 15.0", per_cycle));
+    if (per_cycle < 16.0)
+      $display("note: peak of %0.3f invocations a cycle, below the 16 expected at the peak", per_cycle);
+    drain("workload");
+  endtask
+
+  task automatic test_light();
+    real per_cycle;
+    real rate [LANES];
+    lanes(1, 1);
+    traffic(1'b1);
+    cycles(100);
+    measure(500, per_cycle, rate);
+    check_rates(rate, 0.97, "one invocation a quad");
+    write_draw_state(1'b1, 0);
+    cycles(200);
+    measure(500, per_cycle, rate);
+    check_rates(rate, 0.97, "one invocation a quad, promotion on");
+    for (int i = 0; i < LANES; i++)
+      $display("FIGURE light_accept_rate_slice%0d %0.3f", i, rate[i]);
+    drain("light");
+  endtask
+
+  task automatic test_two_inv();
+    real per_cycle;
+    real rate [LANES];
+    write_draw_state(1'b1, 0);
+    cycles(45);
+    lanes(2, 2);
+    traffic(1'b1);
+    cycles(200);
+    measure(1024, per_cycle, rate);
+    $display("FIGURE invocations_per_cycle %0.3f", per_cycle);
+    check_rates(rate, 0.95, "two invocations a quad");
+    drain("two_inv");
+  endtask
+
+  task automatic test_mixed();
+    real per_cycle;
+    real rate [LANES];
+    int  busy;
+
+    // lanes 0 and 3 alone give invocations, so each port serves one slice
+    lanes(0, 0);
+    lane(0, 4, 4);
+    lane(3, 3, 4);
+    traffic(1'b1);
+    cycles(100);
+    measure(400, per_cycle, rate);
+    check_rates(rate, 0.97, "four invocations in lanes 0 and 3 only");
+
+    // the light slices keep their rate; the heavy ones share their ports in turn
+    lanes(0, 2);
+    lane(0, 3, 4);
+    lane(3, 3, 4);
+    cycles(100);
+    measure(500, per_cycle, rate);
+    for (int i = 0; i < LANES; i++) begin
+      $display("FIGURE edge_lanes_accept_rate_slice%0d %0.3f", i, rate[i]);
+      if (i != 0 && i != 3 && rate[i] < 0.97)
+        fail($sformatf("edges in lanes 0 and 3: light slice %0d accepts %0.3f quads a cycle", i, rate[i]));
+    end
+
+    // port 0 is oversubscribed
+    lanes(1, 1);
+    lane(0, 4, 4);
+    lane(1, 4, 4);
+    cycles(60);
+    busy = scoreboard.port_busy[0];
+    measure(300, per_cycle, rate);
+    busy = scoreboard.port_busy[0] - busy;
+    for (int i = 0; i < LANES; i++)
+      $display("FIGURE accept_rate_slice%0d %0.3f", i, rate[i]);
+    if (busy < 297)
+      fail($sformatf("port 0 busy in %0d of 300 cycles under backpressure", busy));
+    drain("mixed");
+  endtask
+
+  task automatic test_sixteen();
+    write_draw_state(1'b1, 0);
+    cycles(45);
+
+    // latency into an idle block
+    scoreboard.latency_check = 1'b1;
+    for (int i = 0; i < LANES; i++) begin
+      single_quad(i, 16, 24);
+      single_quad(i, 8, 24);
+    end
+    scoreboard.latency_check = 1'b0;
+
+    lanes(16, 16);
+    traffic(1'b1);
+    cycles(300);
+    lanes(12, 16);
+    cycles(100);
+    lanes(16, 16);
+    cycles(60);
+    traffic(1'b0);
+    write_draw_state(1'b1, 3);
+    wait_quiet(600);
+    cycles(60);
+
+    // run every lane to the end of its tile, then time the tile-end quad with no timeout to help
+    write_draw_state(1'b1, 0);
+    cycles(45);
+    for (int i = 0; i < LANES; i++) begin
+      lane(i, 0, 0);
+      tiles.budget[i] = QUADS_PER_TILE - 1 - tiles.index[i];
+    end
+    cycles(200);
+    scoreboard.latency_check = 1'b1;
+    for (int i = 0; i < LANES; i++)
+      single_quad(i, 3, 24);
+    scoreboard.latency_check = 1'b0;
+    $display("worst latency of an isolated quad: %0d cycles", scoreboard.checked_latency);
+    drain("sixteen");
+  endtask
+
+  task automatic test_promote();
+    real t_ack;
+    lanes(0, 3, 85);
+    lane(0, 0, 3, 100);
+    traffic(1'b1);
+    cycles(60);
+    write_draw_state(1'b1, 0);
+
+    // tile 2 starts exactly 40 cycles after the ack
+    tiles.tile_limit = 2;
+    wait_tiles_sent(2, 800);
+    write_draw_state(1'b0, 0);
+    t_ack = regs.ack_edge_time;
+    release_after(t_ack, 40, 3);
+    cycles(2);
+    $display("tile 2 started %0.3f cycles after reg_ack",
+             (scoreboard.tile_start[scoreboard.tile_base + 2] - t_ack) / period);
+
+    // tile 3 starts early and may take either word
+    wait_tiles_sent(3, 800);
+    write_draw_state(1'b1, 0);
+    t_ack = regs.ack_edge_time;
+    release_after(t_ack, 12, 1 << 30);
+
+    // two quick writes in tile 3
+    cycles(50);
+    regs.write(4'h0, 32'h0000_0000);
+    regs.write(4'h0, 32'h0000_0001);
+    tiles.promote_hint = 1'b1;
+    cycles(200);
+
+    // the lanes drift apart, and the running tiles keep their copies
+    lane(0, 0, 3, 100);
+    for (int i = 1; i < LANES; i++)
+      lane(i, 0, 3, 60);
+    cycles(150);
+    write_draw_state(1'b0, 0);
+    cycles(150);
+    write_draw_state(1'b1, 0);
+    lanes(0, 4, 100);
+    cycles(250);
+    drain("promote");
+  endtask
+
+  task automatic test_backpressure();
+    lanes(0, 8);
+    write_draw_state(1'b1, 0);
+    traffic(1'b1);
+    ready(50, 50);
+    cycles(300);
+    ready(20, 90);
+    cycles(250);
+    ready(0, 0);
+    cycles(60);
+    ready(90, 10);
+    write_draw_state(1'b0, 5);
+    cycles(250);
+    ready(70, 70);
+    lanes(8, 16);
+    write_draw_state(1'b1, 0);
+    cycles(250);
+    ready(100, 0);
+    cycles(40);
+    ready(0, 100);
+    cycles(40);
+    ready(35, 65);
+    lanes(0, 5);
+    cycles(200);
+    drain("backpressure");
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    bit          done;
+    int          latency;
+
+    lanes(0, 4);
+    traffic(1'b1);
+
+    // map and unused bits
+    regs.write(4'h0, 32'hFFFF_FFFF);
+    regs.read(4'h0, value);
+    for (int a = 2; a < 16; a++) begin
+      regs.write(4'(a), $urandom);
+      regs.read(4'(a), value);
+    end
+    regs.write(4'h1, 32'hFFFF_FFFF);
+    check_status_now();
+    write_draw_state(1'b1, 0);
+
+    // back to back, the request held across each ack
+    regs.access(1'b1, 4'h0, 32'h0000_2A00, value, done);
+    regs.access(1'b0, 4'h0, 32'h0, value, done);
+    regs.access(1'b1, 4'h0, 32'h0000_0001, value, done);
+    regs.access(1'b0, 4'h1, 32'h0, value, done);
+    scoreboard.check_status(value, regs.ack_edge_time);
+    regs.access(1'b0, 4'h7, 32'h0, value, done);
+    tiles.promote_hint = 1'b1;
+    timeout_word       = 0;
+    reg_traffic        = 1'b1;
+    cycles(100);
+
+    // writes across tile boundaries
+    for (int k = 0; k < 6; k++) begin
+      write_draw_state(1'($urandom), ($urandom_range(2) == 0) ? 0 : $urandom_range(40, 4));
+      cycles($urandom_range(90, 20));
+    end
+
+    // cfg_rst_n alone after odd and even numbers of writes, counted over DRAW_STATE and over all addresses
+    for (int round = 0; round < 3; round++) begin
+      reg_traffic = 1'b0;
+      for (int k = 0; k < 2; k++)
+        write_draw_state(1'($urandom), ($urandom_range(1) == 0) ? 0 : 7);
+      if (regs.writes % 2 != int'(round != 1))
+        write_draw_state(1'($urandom), 0);
+      if (regs.all_writes % 2 != int'(round == 0))
+        regs.write(4'hF, $urandom);
+      cycles(30);
+      cfg_reset_with_access();
+      tiles.promote_hint = 1'b0;
+      timeout_word       = 0;
+      cycles(80);
+      check_status_now();
+    end
+
+    // WARP_TIMEOUT closes an idle partial warp
+    write_draw_state(1'b0, 10);
+    traffic(1'b0);
+    reg_traffic = 1'b0;
+    wait_quiet(600);
+    cycles(60);
+    if (tiles.index[2] == QUADS_PER_TILE - 1)
+      single_quad(2, 0, 4);
+    single_quad(2, 3, 40);
+    latency = scoreboard.last_latency[2];
+    $display("partial warp by a timeout of 10 on the port %0d cycles after its quad", latency);
+    if (latency < 11 || latency > 28)
+      fail($sformatf("partial warp by a timeout of 10 on the port %0d cycles after its quad, expected 11 to 28", latency));
+
+    reg_traffic = 1'b1;
+    traffic(1'b1);
+    write_draw_state(1'b1, 0);
+    cycles(200);
+    reg_traffic = 1'b0;
+    drain("regs");
+  endtask
+
+  // Requests made during cfg_rst_n are ignored; one starts in the first cycle after it.
+  task automatic cfg_reset_with_access();
+    logic [31:0] value;
+    bit          done;
+    reg_traffic = 1'b0;
+    wait (!regs.busy);
+    @(negedge cfg_clk);
+    #0.7;
+    cfg_rst_n = 1'b0;
+    @(negedge cfg_clk);
+    regs.reg_req   = 1'b1;
+    regs.reg_we    = 1'b1;
+    regs.reg_addr  = 4'h0;
+    regs.reg_wdata = 32'h0000_FF01;
+    repeat (2) @(negedge cfg_clk);
+    regs.reg_req = 1'b0;
+    @(negedge cfg_clk);
+    cfg_rst_n     = 1'b1;
+    regs.ack_time = $realtime;
+    regs.access(1'b0, 4'h0, 32'h0, value, done);
+    if (!done)
+      fail("no reg_ack for the access right after cfg_rst_n");
+    else if (value != 32'h0)
+      fail($sformatf("DRAW_STATE read %h right after cfg_rst_n", value));
+    reg_traffic = 1'b1;
+    @(negedge gclk);
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] value;
+    write_draw_state(1'b1, 0);
+    lanes(0, 6);
+    traffic(1'b1);
+    reg_traffic = 1'b1;
+    cycles(300);
+
+    // rst_n alone, with the tile buffer released at the latest
+    hold_rst_n(4, 16);
+    cycles(300);
+
+    // first cycle after reset
+    traffic(1'b0);
+    cycles(40);
+    @(negedge gclk);
+    #(period * 0.3);
+    rst_n        = 1'b0;
+    buffer_rst_n = 1'b0;
+    cycles(3);
+    rst_n = 1'b1;
+    @(posedge gclk);
+    if (disp0_valid || disp1_valid || tile_credit != '0 || pwr_off_ack !== 1'b1)
+      fail("outputs not at reset values in the first cycle after rst_n");
+    @(negedge gclk);
+    buffer_rst_n = 1'b1;
+    reg_traffic = 1'b0;
+    wait (!regs.busy);
+    regs.read(4'h0, value);
+    reg_traffic = 1'b1;
+    cycles(60);
+    check_credits("credit grant after rst_n");
+    cycles(20);
+    check_credits("credit grant after rst_n, later");
+    traffic(1'b1);
+    cycles(300);
+    check_status_now();
+    drain("reset");
+  endtask
+
+  task automatic test_power();
+    write_draw_state(1'b1, 0);
+    lanes(0, 6);
+    traffic(1'b1);
+    reg_traffic = 1'b1;
+    reg_gap     = 1;
+    cycles(200);
+
+    // off and on under traffic
+    power_off(1'b1);
+    cycles(100);
+    check_status_now();
+    write_draw_state(1'b0, 0);
+    power_on();
+    cycles(200);
+    check_status_now();
+
+    // idle off and on, short drain
+    traffic(1'b0);
+    cycles(60);
+    power_off(1'b0);
+    cycles(20);
+    power_on();
+    cycles(10);
+    wait_credits(20);
+    check_credits("after a power cycle");
+    traffic(1'b1);
+    cycles(150);
+
+    // a drop and a pop on lane 0 in one cycle
+    lanes(0, 2);
+    lane(0, 16, 16);
+    cycles(80);
+    power_off(1'b1);
+    cycles(60);
+    check_status_now();
+
+    // rst_n pulse while off
+    traffic(1'b0);
+    hold_rst_n(4, 16);
+    cycles(30);
+    check_credits("credit grant while off");
+    traffic(1'b1);
+    lanes(0, 4);
+    cycles(80);
+    check_status_now();
+
+    // power-up with the request already low
+    traffic(1'b0);
+    @(negedge gclk);
+    #(period * 0.3);
+    rst_n        = 1'b0;
+    buffer_rst_n = 1'b0;
+    cycles(3);
+    power.request(1'b0);
+    cycles(2);
+    rst_n = 1'b1;
+    cycles(16);
+    buffer_rst_n = 1'b1;
+    traffic(1'b1);
+    begin
+      int waited;
+      power.settle(waited);
+    end
+    cycles(200);
+    check_status_now();
+    reg_traffic = 1'b0;
+    drain("power");
+  endtask
+
+  task automatic test_order();
+    int target;
+    int waited;
+    lanes(0, 3);
+    traffic(1'b1);
+    cycles(150);
+    check_status_now();
+
+    // lane 0 starts tile t+2 while the others are held in tile t
+    traffic(1'b0);
+    cycles(20);
+    target = tiles.started[1] + 2;
+    tiles.order_rule[0] = 1'b0;
+    tiles.budget[0]     = 1 << 30;
+    while (tiles.started[0] < target)
+      cycles(1);
+    tiles.budget[0] = 0;
+    tiles.order_rule[0] = 1'b1;
+    cycles(60);
+    check_status_now();
+    traffic(1'b1);
+    tiles.budget[0] = 0;
+    cycles(100);
+    drain("order error");
+
+    // tile_first early on lane 3
+    hold_rst_n(4, 16);
+    cycles(30);
+    power.settle(waited);
+    cycles(50);
+    check_status_now();
+    traffic(1'b1);
+    cycles(40);
+    tiles.flip_first[3] = 1'b1;
+    cycles(80);
+    check_status_now();
+    drain("framing error, early tile_first");
+
+    // tile_first missing on lane 5's first quad
+    hold_rst_n(4, 16);
+    tiles.flip_first[5] = 1'b1;
+    cycles(30);
+    power.settle(waited);
+    traffic(1'b1);
+    cycles(80);
+    check_status_now();
+    drain("framing error, missing tile_first");
+
+    // clean again after rst_n
+    hold_rst_n(4, 16);
+    cycles(30);
+    power.settle(waited);
+    traffic(1'b1);
+    cycles(200);
+    check_status_now();
+    drain("order");
+  endtask
+
+  // Every kind of phase once in a random order, then two more.
+  task automatic test_random();
+    int kinds [12];
+    int swap;
+    int temp;
+    for (int k = 0; k < 12; k++)
+      kinds[k] = (k < 10) ? k : $urandom_range(9);
+    for (int k = 9; k > 0; k--) begin
+      swap        = $urandom_range(k);
+      temp        = kinds[k];
+      kinds[k]    = kinds[swap];
+      kinds[swap] = temp;
+    end
+    reg_traffic = 1'b1;
+    traffic(1'b1);
+    for (int k = 0; k < 12; k++) begin
+      int kind;
+      kind = kinds[k];
+      $display("random phase %0d: %0d", k, kind);
+      case (kind)
+        0: lanes(1, 1);
+        1: lanes(0, 16, $urandom_range(100, 30));
+        2: begin
+          lanes(0, 2);
+          for (int i = 0; i < LANES; i++)
+            if ($urandom_range(3) == 0)
+              lane(i, 4, 16);
+        end
+        3: ready($urandom_range(100, 10), $urandom_range(100, 10));
+        4: write_draw_state(1'($urandom), $urandom_range(2) == 0 ? $urandom_range(30, 1) : 0);
+        5: begin
+          cfg_reset_with_access();
+          tiles.promote_hint = 1'b0;
+          timeout_word       = 0;
+        end
+        6: begin
+          power_off(1'b1);
+          cycles($urandom_range(80));
+          power_on();
+        end
+        // held over three edges at least, so the sequencer reaches its off state in reset
+        7: hold_rst_n($urandom_range(6, 3), $urandom_range(16, 1));
+        8: begin
+          ready(100, 100);
+          lanes(2, 4);
+        end
+        9: begin
+          reg_traffic = 1'b0;
+          drain("random phase");
+          reg_traffic = 1'b1;
+          traffic(1'b1);
+        end
+      endcase
+      cycles($urandom_range(250, 100));
+    end
+    reg_traffic = 1'b0;
+    drain("random");
+  endtask
+
+  // MAIN
+
+  initial begin
+    @(negedge gclk);
+    start_up();
+    case (test)
+      "workload":     test_workload();
+      "light":        test_light();
+      "two_inv":      test_two_inv();
+      "mixed":        test_mixed();
+      "sixteen":      test_sixteen();
+      "promote":      test_promote();
+      "backpressure": test_backpressure();
+      "regs":         test_regs();
+      "reset":        test_reset();
+      "power":        test_power();
+      "order":        test_order();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run(1'b1);
+  end
+
+endmodule

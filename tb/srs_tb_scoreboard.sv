@@ -1,0 +1,745 @@
+`timescale 1ns/1ps
+
+module srs_tb_scoreboard
+  import srs_model::*;
+(
+  input logic          gclk,
+  input logic          rst_n,
+  input logic          cfg_clk,
+  input logic          cfg_rst_n,
+  input logic          judge,
+  input logic [7:0]    tile_valid,
+  input logic [7:0]    tile_first,
+  input logic [2559:0] tile_data,
+  input logic          disp0_valid,
+  input logic [399:0]  disp0_data,
+  input logic          disp0_ready,
+  input logic          disp1_valid,
+  input logic [399:0]  disp1_data,
+  input logic          disp1_ready,
+  input logic          reg_req,
+  input logic          reg_we,
+  input logic [3:0]    reg_addr,
+  input logic [31:0]   reg_wdata,
+  input logic          reg_ack,
+  input logic          pwr_off_req,
+  input logic          pwr_off_ack
+);
+
+  localparam int  MAX_TILES   = 4096;
+  localparam real NEVER       = 1.0e15;
+  localparam int  STATUS_AGE  = 40;
+  localparam int  STATUS_LAG  = 4;    // allowance for the block's own sensing delay
+
+  // drop log states
+  localparam byte DROPPED      = 1;
+  localparam byte OPEN         = 2;   // arrived during a power step, outcome not yet seen
+  localparam byte TAKEN_LATE   = 3;
+  localparam byte DROPPED_LATE = 4;
+  localparam byte UNSEEN       = 5;   // arrived during a power step and gave no invocation
+
+  typedef struct {
+    quad_t      data;
+    logic [9:0] position;
+    logic [1:0] tag;
+    int         tile;
+    int         index;
+    int         lane;
+    int         stood;        // cycle in which the quad stood on the pins
+    int         drop_entry;   // -1 when the quad was surely accepted
+    int         window;
+    bit         window_off;
+  } entry_t;
+
+  typedef struct {
+    int  cycle;
+    byte state;
+  } drop_t;
+
+  // CONTROLS
+
+  real period;
+  bit  latency_check;
+  bit  content_on;     // cleared while positions carry no defined value
+
+  // STATE
+
+  int     cycle;
+  int     errors;
+  entry_t expected [LANES][$];
+
+  bit      head_ready [LANES];
+  record_t candidate [LANES][2][SAMPLES];
+  int      candidate_count [LANES][2];
+  bit      alive [LANES][2];
+  int      progress [LANES];
+  entry_t  last_entry [LANES];
+  bit      last_complete [LANES];
+
+  real    tile_start [MAX_TILES];
+  bit [1:0] tile_options [MAX_TILES];
+  bit     tile_open [MAX_TILES];     // either word was allowed at the tile's start
+  int     tile_base;
+
+  int     lane_index [LANES];
+  int     lane_started [LANES];
+  bit     lane_fresh [LANES];
+
+  int     order_cycle;     // cycle of the first sure violation, -1 for none
+  bit     order_maybe;
+  int     framing_cycle;
+
+  drop_t  drop_log [$];
+  int     last_reset_cycle;
+
+  real         draw_begin [$];
+  real         draw_settle [$];
+  logic [8:0]  draw_value [$];   // {timeout, promote}
+  logic [8:0]  draw_word;
+  int          reload_event;
+  int          cfg_reset_event;
+
+  logic   req_sample;
+  logic   req_seen;
+  logic   ack_seen;
+  real    cycle_time [1024];
+  int     power_since;
+  int     window;
+  int     lane_window [LANES];
+  byte    lane_outcome [LANES];
+
+  logic         held_valid [2];
+  logic         held_ready [2];
+  logic [399:0] held_data [2];
+
+  // statistics
+  longint invocations;
+  longint port_invocations [2];
+  int     port_warps [2];
+  int     port_busy [2];
+  int     partial_warps;
+  int     lane_quads [LANES];
+  int     last_latency [LANES];
+  int     worst_latency;
+  int     checked_latency;
+  int     late_taken;
+  int     late_dropped;
+
+  initial begin
+    period           = 0.8889;
+    latency_check    = 1'b0;
+    content_on       = 1'b1;
+    cycle            = 0;
+    errors           = 0;
+    tile_base        = 0;
+    order_cycle      = -1;
+    order_maybe      = 1'b0;
+    framing_cycle    = -1;
+    last_reset_cycle = 0;
+    draw_word        = '0;
+    reload_event     = -1;
+    cfg_reset_event  = -1;
+    req_sample       = 1'b1;
+    req_seen         = 1'b1;
+    ack_seen         = 1'b1;
+    power_since      = 0;
+    window           = 0;
+    invocations      = 0;
+    partial_warps    = 0;
+    worst_latency    = 0;
+    checked_latency  = 0;
+    late_taken       = 0;
+    late_dropped     = 0;
+    for (int c = 0; c < 1024; c++)
+      cycle_time[c] = 0.0;
+    for (int t = 0; t < MAX_TILES; t++) begin
+      tile_start[t]   = NEVER;
+      tile_options[t] = 2'b00;
+      tile_open[t]    = 1'b0;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      head_ready[i]    = 1'b0;
+      last_complete[i] = 1'b0;
+      lane_index[i]    = 0;
+      lane_started[i]  = 0;
+      lane_fresh[i]    = 1'b1;
+      lane_window[i]   = -1;
+      lane_outcome[i]  = 0;
+      lane_quads[i]    = 0;
+      last_latency[i]  = 0;
+      progress[i]      = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      held_valid[p]       = 1'b0;
+      held_ready[p]       = 1'b1;
+      held_data[p]        = '0;
+      port_invocations[p] = 0;
+      port_warps[p]       = 0;
+      port_busy[p]        = 0;
+    end
+    draw_begin.push_back(0.0);
+    draw_settle.push_back(0.0);
+    draw_value.push_back(9'd0);
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL %0.3f ns cycle %0d scoreboard: %s", $realtime, cycle, text);
+  endfunction
+
+  // DRAW STATE HISTORY
+
+  // Index of the newest event that had surely reached the gclk side by time t.
+  function automatic int settled_event(real t);
+    int k0;
+    k0 = 0;
+    for (int k = 0; k < draw_begin.size(); k++)
+      if (draw_settle[k] <= t)
+        k0 = k;
+    return k0;
+  endfunction
+
+  function automatic bit [1:0] promote_options(real t);
+    bit [1:0] options;
+    int       k0;
+    k0 = settled_event(t);
+    options = '0;
+    options[draw_value[k0][0]] = 1'b1;
+    for (int k = k0 + 1; k < draw_begin.size(); k++)
+      if (draw_begin[k] <= t)
+        options[draw_value[k][0]] = 1'b1;
+    return options;
+  endfunction
+
+  // True when some WARP_TIMEOUT word in force between t0 and t1 explains a warp closed after elapsed cycles.
+  function automatic bit timeout_explains(real t0, real t1, int elapsed);
+    int k0;
+    int timeout;
+    k0 = settled_event(t0);
+    for (int k = k0; k < draw_begin.size(); k++)
+      if (k == k0 || draw_begin[k] <= t1) begin
+        timeout = int'(draw_value[k][8:1]);
+        if (timeout != 0 && elapsed >= timeout - 1)
+          return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  always @(posedge cfg_clk)
+    if (judge && cfg_rst_n && reg_ack && reg_req && reg_we && reg_addr == 4'h0) begin
+      draw_word = {reg_wdata[15:8], reg_wdata[0]};
+      draw_begin.push_back($realtime);
+      draw_settle.push_back($realtime + STATUS_AGE * period);
+      draw_value.push_back(draw_word);
+    end
+
+  always @(negedge cfg_rst_n) begin
+    draw_word = '0;
+    draw_begin.push_back($realtime);
+    draw_settle.push_back(NEVER);
+    draw_value.push_back(9'd0);
+    cfg_reset_event = draw_begin.size() - 1;
+  end
+
+  always @(posedge cfg_rst_n)
+    if (cfg_reset_event >= 0) begin
+      draw_settle[cfg_reset_event] = $realtime + STATUS_AGE * period;
+      cfg_reset_event = -1;
+    end
+
+  // RESET
+
+  // The gclk copy returns to 0 at once and reloads the programmed word by the end of the on sequence.
+  always @(negedge rst_n) begin
+    int highest;
+    highest = 0;
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_started[i] > highest)
+        highest = lane_started[i];
+      expected[i].delete();
+      head_ready[i]    = 1'b0;
+      last_complete[i] = 1'b0;
+      lane_index[i]    = 0;
+      lane_started[i]  = 0;
+      lane_fresh[i]    = 1'b1;
+      lane_window[i]   = -1;
+    end
+    tile_base    += highest + 1;
+    order_cycle   = -1;
+    order_maybe   = 1'b0;
+    framing_cycle = -1;
+    content_on    = 1'b1;
+    drop_log.delete();
+    for (int p = 0; p < 2; p++)
+      held_valid[p] = 1'b0;
+    draw_begin.push_back($realtime);
+    draw_settle.push_back($realtime);
+    draw_value.push_back(9'd0);
+    draw_begin.push_back($realtime);
+    draw_settle.push_back(NEVER);
+    draw_value.push_back(draw_word);
+    reload_event = draw_begin.size() - 1;
+  end
+
+  // STREAM MATCHING
+
+  function automatic bit quad_empty(quad_t quad);
+    for (int s = 0; s < SAMPLES; s++)
+      if (quad[20*s +: 20] != EMPTY_ID)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void prepare_head(int slice);
+    entry_t  entry;
+    int      tile;
+    record_t records [SAMPLES];
+    int      count;
+    entry = expected[slice][0];
+    tile  = entry.tile;
+    if (tile_options[tile] == 2'b00) begin
+      tile_options[tile] = promote_options(tile_start[tile]);
+      tile_open[tile]    = tile_options[tile] == 2'b11;
+    end
+    for (int p = 0; p < 2; p++) begin
+      alive[slice][p] = tile_options[tile][p];
+      make_records(entry.data, p[0], entry.position, entry.tag, records, count);
+      candidate_count[slice][p] = count;
+      for (int s = 0; s < SAMPLES; s++)
+        candidate[slice][p][s] = records[s];
+    end
+    progress[slice]   = 0;
+    head_ready[slice] = 1'b1;
+  endfunction
+
+  // Outcome of a quad that arrived during a power step; the block must stop or start accepting once.
+  function automatic void settle_drop(entry_t entry, bit taken);
+    if (entry.drop_entry < 0)
+      return;
+    drop_log[entry.drop_entry].state = taken ? TAKEN_LATE : DROPPED_LATE;
+    if (taken)
+      late_taken++;
+    else
+      late_dropped++;
+    if (lane_window[entry.lane] != entry.window) begin
+      lane_window[entry.lane]  = entry.window;
+      lane_outcome[entry.lane] = 0;
+    end
+    if (entry.window_off && taken && lane_outcome[entry.lane] == 2)
+      fail($sformatf("lane %0d quad %0d accepted after an earlier quad of the same off sequence was dropped",
+                     entry.lane, entry.index));
+    if (!entry.window_off && !taken && lane_outcome[entry.lane] == 1)
+      fail($sformatf("lane %0d quad %0d dropped after an earlier quad of the same on sequence was accepted",
+                     entry.lane, entry.index));
+    lane_outcome[entry.lane] = taken ? 1 : 2;
+  endfunction
+
+  function automatic void pop_head(int slice, bit taken);
+    entry_t entry;
+    entry = expected[slice].pop_front();
+    head_ready[slice] = 1'b0;
+    if (entry.drop_entry >= 0 && !taken && !quad_empty(entry.data))
+      settle_drop(entry, 1'b0);
+  endfunction
+
+  // Compare one dispatched record with the slice's expected stream; 0 on a mismatch.
+  function automatic bit match_record(int slice, record_t record, int take_cycle);
+    bit     hit [2];
+    bit     any_hit;
+    bit     done [2];
+    entry_t entry;
+    int     latency;
+    int     chosen;
+
+    forever begin
+      if (expected[slice].size() == 0) begin
+        fail($sformatf("slice %0d sent a record with no quad outstanding: %s", slice, record_text(record)));
+        return 1'b0;
+      end
+      if (!head_ready[slice])
+        prepare_head(slice);
+      entry = expected[slice][0];
+
+      // another slice may have settled the tile's draw state meanwhile
+      for (int p = 0; p < 2; p++)
+        alive[slice][p] &= tile_options[entry.tile][p];
+      if (!alive[slice][0] && !alive[slice][1]) begin
+        fail($sformatf("slice %0d quad %0d of tile %0d: slices disagree on the tile's PROMOTE_EDGES",
+                       slice, entry.index, entry.tile));
+        return 1'b0;
+      end
+
+      any_hit = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        done[p] = alive[slice][p] && candidate_count[slice][p] == progress[slice];
+        hit[p]  = alive[slice][p] && candidate_count[slice][p] > progress[slice] &&
+                  candidate[slice][p][progress[slice]] == record;
+        any_hit |= hit[p];
+      end
+
+      if (!any_hit) begin
+        if (entry.drop_entry >= 0 && progress[slice] == 0 && !quad_empty(entry.data)) begin
+          // dropped during a power step
+          pop_head(slice, 1'b0);
+          continue;
+        end
+        if (done[0] || done[1]) begin
+          // the quad is complete under one of the promote values
+          tile_options[entry.tile] = {done[1], done[0]};
+          pop_head(slice, progress[slice] > 0);
+          continue;
+        end
+        chosen = alive[slice][1] ? 1 : 0;
+        fail($sformatf("slice %0d lane quad %0d of tile %0d record %0d: got %s, expected %s",
+                       slice, entry.index, entry.tile, progress[slice], record_text(record),
+                       record_text(candidate[slice][chosen][progress[slice]])));
+        return 1'b0;
+      end
+
+      // keep only the promote values that explain the record
+      for (int p = 0; p < 2; p++)
+        alive[slice][p] = hit[p];
+      tile_options[entry.tile] = {hit[1], hit[0]};
+      if (progress[slice] == 0 && entry.drop_entry >= 0)
+        settle_drop(entry, 1'b1);
+      progress[slice]++;
+      last_entry[slice]    = entry;
+      last_complete[slice] = 1'b0;
+
+      if ((!alive[slice][0] || candidate_count[slice][0] == progress[slice]) &&
+          (!alive[slice][1] || candidate_count[slice][1] == progress[slice])) begin
+        latency = take_cycle - entry.stood + 1;
+        last_latency[slice] = latency;
+        if (latency > worst_latency)
+          worst_latency = latency;
+        if (latency_check && latency > checked_latency)
+          checked_latency = latency;
+        if (latency_check && latency > 14)
+          fail($sformatf("slice %0d quad %0d: last warp on the port %0d cycles after the quad, limit 14",
+                         slice, entry.index, latency));
+        expected[slice].delete(0);
+        head_ready[slice]    = 1'b0;
+        last_complete[slice] = 1'b1;
+      end
+      return 1'b1;
+    end
+  endfunction
+
+  // Drop the empty quads at the head of each stream.
+  function automatic void skip_empty(int slice);
+    while (expected[slice].size() > 0 && !head_ready[slice] && quad_empty(expected[slice][0].data)) begin
+      if (expected[slice][0].drop_entry >= 0)
+        drop_log[expected[slice][0].drop_entry].state = UNSEEN;
+      void'(expected[slice].pop_front());
+    end
+  endfunction
+
+  // A partial warp ends a tile when the rest of the lane's tile gave no invocation.
+  function automatic bit at_tile_end(int slice);
+    entry_t entry;
+    if (!last_complete[slice])
+      return 1'b0;
+    entry = last_entry[slice];
+    if (entry.index == QUADS_PER_TILE - 1)
+      return 1'b1;
+    for (int k = 0; k < expected[slice].size(); k++) begin
+      if (expected[slice][k].tile != entry.tile || !quad_empty(expected[slice][k].data))
+        return 1'b0;
+      if (expected[slice][k].index == QUADS_PER_TILE - 1)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Every quad still outstanding must have been dropped; accepted ones are lost invocations.
+  function automatic void close_streams(string where);
+    for (int s = 0; s < LANES; s++) begin
+      skip_empty(s);
+      while (expected[s].size() > 0) begin
+        entry_t entry;
+        entry = expected[s][0];
+        if (entry.drop_entry >= 0 && !(head_ready[s] && progress[s] > 0)) begin
+          pop_head(s, 1'b0);
+        end else begin
+          fail($sformatf("%s: slice %0d quad %0d of tile %0d (stood in cycle %0d) not fully dispatched, %0d quads left",
+                         where, s, entry.index, entry.tile, entry.stood, expected[s].size()));
+          expected[s].delete();
+          head_ready[s] = 1'b0;
+        end
+        skip_empty(s);
+      end
+    end
+  endfunction
+
+  function automatic int outstanding();
+    int total;
+    total = 0;
+    for (int s = 0; s < LANES; s++)
+      for (int k = 0; k < expected[s].size(); k++)
+        if (expected[s][k].drop_entry < 0 && !quad_empty(expected[s][k].data))
+          total++;
+    return total;
+  endfunction
+
+  // WARPS
+
+  function automatic void take_warp(int port, logic [399:0] data);
+    record_t slot [WARP_SLOTS];
+    int      count;
+    int      slice;
+    bit      ok;
+    entry_t  entry;
+
+    for (int j = 0; j < WARP_SLOTS; j++)
+      slot[j] = data[50*j +: 50];
+    count = 0;
+    while (count < WARP_SLOTS && record_valid(slot[count]))
+      count++;
+    for (int j = count; j < WARP_SLOTS; j++)
+      if (slot[j] != '0)
+        fail($sformatf("port %0d slot %0d not zero behind %0d valid slots: %s", port, j, count, record_text(slot[j])));
+
+    port_warps[port]++;
+    port_invocations[port] += count;
+    invocations += count;
+    if (count == 0) begin
+      fail($sformatf("port %0d sent an empty warp", port));
+      return;
+    end
+    if (!content_on)
+      return;
+
+    slice = record_slice(slot[0]);
+    for (int j = 1; j < count; j++) begin
+      if (record_slice(slot[j]) != slice)
+        fail($sformatf("port %0d warp mixes slices %0d and %0d", port, slice, record_slice(slot[j])));
+      if (record_tag(slot[j]) != record_tag(slot[0]))
+        fail($sformatf("port %0d warp mixes tile tags %0d and %0d", port, record_tag(slot[0]), record_tag(slot[j])));
+    end
+    if (slice_port(slice) != port)
+      fail($sformatf("warp of slice %0d on port %0d", slice, port));
+
+    for (int j = 0; j < count; j++) begin
+      ok = match_record(record_slice(slot[j]), slot[j], cycle);
+      if (!ok)
+        return;
+    end
+
+    if (count < WARP_SLOTS) begin
+      partial_warps++;
+      entry = last_entry[slice];
+      if (!at_tile_end(slice) && !req_sample &&
+          !timeout_explains(edge_time(entry.stood), $realtime, cycle - entry.stood))
+        fail($sformatf("slice %0d partial warp of %0d records after quad %0d of tile %0d, with no tile end, timeout or power-off",
+                       slice, count, entry.index, entry.tile));
+    end
+    skip_empty(slice);
+  endfunction
+
+  // cycle numbers back to times, close enough for the 40-cycle windows
+  function automatic real edge_time(int at);
+    if (cycle - at >= 1024 || at > cycle)
+      return $realtime - (cycle - at) * period;
+    return cycle_time[at % 1024];
+  endfunction
+
+  // QUADS
+
+  function automatic void take_quad(int lane, logic first, quad_t data);
+    entry_t entry;
+    int     tile;
+    bit     surely;
+
+    lane_quads[lane]++;
+
+    // framing and tile order
+    if (first) begin
+      if (!lane_fresh[lane] && lane_index[lane] != QUADS_PER_TILE && framing_cycle < 0)
+        framing_cycle = cycle;
+      lane_index[lane] = 0;
+      tile = lane_started[lane];
+      if (tile >= 1) begin
+        // a start in the same cycle as the other lane's leaves the order open
+        surely = 1'b0;
+        for (int j = 0; j < LANES; j++)
+          if (j != lane && lane_started[j] < tile) begin
+            order_maybe = 1'b1;
+            if (tile >= 2 && !(tile_valid[j] && tile_first[j]))
+              surely = 1'b1;
+          end
+        if (surely && order_cycle < 0)
+          order_cycle = cycle;
+      end
+      lane_started[lane]++;
+      if (tile_base + tile < MAX_TILES && tile_start[tile_base + tile] == NEVER)
+        tile_start[tile_base + tile] = $realtime;
+    end else if (lane_fresh[lane] || lane_index[lane] == QUADS_PER_TILE) begin
+      if (framing_cycle < 0)
+        framing_cycle = cycle;
+    end
+    lane_fresh[lane] = 1'b0;
+    if (content_on && (framing_cycle >= 0 || order_maybe)) begin
+      content_on = 1'b0;
+      for (int s = 0; s < LANES; s++) begin
+        expected[s].delete();
+        head_ready[s] = 1'b0;
+      end
+    end
+
+    entry.data       = data;
+    entry.index      = lane_index[lane];
+    entry.position   = quad_position(lane, lane_index[lane] % QUADS_PER_TILE);
+    entry.tag        = 2'(lane_started[lane] - 1);
+    entry.tile       = tile_base + lane_started[lane] - 1;
+    entry.lane       = lane;
+    entry.stood      = cycle;
+    entry.drop_entry = -1;
+    entry.window     = window;
+    entry.window_off = req_sample;
+    if (lane_index[lane] < QUADS_PER_TILE)
+      lane_index[lane]++;
+    if (content_on && entry.tile >= MAX_TILES) begin
+      fail("tile table full");
+      return;
+    end
+
+    // acceptance follows the power state seen on the pins
+    if (req_sample && ack_seen) begin
+      drop_log.push_back('{cycle, DROPPED});
+      return;
+    end
+    if (req_sample || ack_seen) begin
+      drop_log.push_back('{cycle, OPEN});
+      entry.drop_entry = drop_log.size() - 1;
+    end
+    if (content_on)
+      expected[lane].push_back(entry);
+  endfunction
+
+  // EDGE
+
+  always @(posedge gclk) begin
+    logic [1:0] valid;
+    logic [1:0] ready;
+    logic [399:0] data [2];
+
+    cycle++;
+    cycle_time[cycle % 1024] = $realtime;
+    req_sample = pwr_off_req;
+
+    if (!rst_n) begin
+      if (judge && (disp0_valid || disp1_valid))
+        fail("dispatch valid while rst_n is low");
+      last_reset_cycle = cycle;
+      req_seen         = pwr_off_req;
+      ack_seen         = 1'b1;
+      power_since      = cycle;
+    end else if (judge) begin
+      valid   = {disp1_valid, disp0_valid};
+      ready   = {disp1_ready, disp0_ready};
+      data[0] = disp0_data;
+      data[1] = disp1_data;
+
+      // ports
+      for (int p = 0; p < 2; p++) begin
+        if (held_valid[p] && !held_ready[p]) begin
+          if (!valid[p])
+            fail($sformatf("port %0d dropped valid while not ready", p));
+          else if (data[p] != held_data[p])
+            fail($sformatf("port %0d changed its warp while not ready", p));
+        end
+        if (valid[p]) begin
+          port_busy[p]++;
+          if (ready[p])
+            take_warp(p, data[p]);
+        end
+        if (pwr_off_req && pwr_off_ack && valid[p])
+          fail($sformatf("port %0d valid while the slices are off", p));
+        held_valid[p] = valid[p];
+        held_ready[p] = ready[p];
+        held_data[p]  = data[p];
+      end
+
+      // power steps
+      if (pwr_off_req != req_seen || pwr_off_ack != ack_seen) begin
+        power_since = cycle;
+        if (pwr_off_req != pwr_off_ack)
+          window++;
+        if (ack_seen && !pwr_off_ack && reload_event >= 0) begin
+          draw_settle[reload_event] = $realtime;
+          reload_event = -1;
+        end
+      end
+      req_seen = pwr_off_req;
+      ack_seen = pwr_off_ack;
+      if (pwr_off_req && pwr_off_ack && power_since == cycle)
+        close_streams("off sequence finished");
+
+      // quads
+      for (int i = 0; i < LANES; i++)
+        if (tile_valid[i])
+          take_quad(i, tile_first[i], tile_data[320*i +: 320]);
+      for (int i = 0; i < LANES; i++)
+        skip_empty(i);
+    end
+  end
+
+  function automatic void promote_summary();
+    int fixed;
+    int either;
+    fixed  = 0;
+    either = 0;
+    for (int t = 0; t < MAX_TILES; t++)
+      if (tile_open[t])
+        either++;
+      else if (tile_options[t] != 2'b00)
+        fixed++;
+    $display("tiles checked with one PROMOTE_EDGES value %0d, with either %0d", fixed, either);
+  endfunction
+
+  // STATUS
+
+  // read_time is the cfg_clk edge that saw reg_ack
+  function automatic void check_status(logic [31:0] value, real read_time);
+    int  oldest;
+    int  low;
+    int  high;
+    bit  stable;
+    oldest = cycle - int'(($realtime - read_time) / period) - STATUS_AGE - STATUS_LAG;
+    if (value[15:3] != '0)
+      fail($sformatf("STATUS reserved bits read %h", value));
+    if (last_reset_cycle >= oldest - 1)
+      return;
+
+    low  = 0;
+    high = 0;
+    foreach (drop_log[k]) begin
+      if ((drop_log[k].state == DROPPED || drop_log[k].state == DROPPED_LATE) && drop_log[k].cycle <= oldest)
+        low++;
+      if (drop_log[k].state != TAKEN_LATE)
+        high++;
+    end
+    if (low > 65535)
+      low = 65535;
+    if (high > 65535)
+      high = 65535;
+    if (int'(value[31:16]) < low || int'(value[31:16]) > high)
+      fail($sformatf("DROP_COUNT read %0d, expected %0d to %0d", value[31:16], low, high));
+
+    if (order_cycle >= 0 && order_cycle <= oldest && !value[0])
+      fail("ORDER_ERROR reads 0 after a lane started tile t+2 early");
+    if (!order_maybe && value[0])
+      fail("ORDER_ERROR reads 1 with no ordering fault");
+    if (framing_cycle >= 0 && framing_cycle <= oldest && !value[1])
+      fail("FRAMING_ERROR reads 0 after a framing fault");
+    if (framing_cycle < 0 && value[1])
+      fail("FRAMING_ERROR reads 1 with no framing fault");
+
+    stable = power_since <= oldest;
+    if (stable && !req_seen && !ack_seen && !value[2])
+      fail("SLICES_ON reads 0 while running");
+    if (stable && req_seen && ack_seen && value[2])
+      fail("SLICES_ON reads 1 while off");
+  endfunction
+
+endmodule
