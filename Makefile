@@ -42,3 +42,11 @@ ci-targets: $(SLICE_DIR)/floorplan.def $(SLICE_DIR)/placed.def $(TOP_DIR)/placed
 	$(call CHECK_TARGETS,slice_floorplan,,$(SLICE_DIR)/floorplan.def)
 	$(call CHECK_TARGETS,slice,,$(SLICE_DIR)/placed.def)
 	$(call CHECK_TARGETS,top,$(TOP_SLICE_LEF),$(TOP_DIR)/placed.def)
+
+# PICTURE
+# The README's picture, drawn from the placed top and reduced to 640 pixels.
+.PHONY: layout-image
+layout-image: $(TOP_DIR)/placed.def $(TOP_SLICE_LEF) scripts/layout_image.tcl
+	IMAGE_LEFS="$(TARGET_LEFS) $(TOP_SLICE_LEF)" IMAGE_DEF=$(TOP_DIR)/placed.def IMAGE_PNG=$(TOP_DIR)/layout_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_image.tcl > $(TOP_DIR)/layout_image.log 2>&1
+	convert $(TOP_DIR)/layout_full.png -resize 640x -colors 64 doc/images/layout.png

@@ -34,7 +34,7 @@ First review
      - A sequencer reset to running opens the clamps onto an unpowered domain. One reset to off and waiting for a falling request edge never powers up when the request is already low.
      - high
      - Reset to off and act on the level of the synchronised request.
-     - Testbench run ``power`` (power-up with the request low, ``rst_n`` pulse while off). The clamp simulation is open.
+     - Testbench run ``power`` (power-up with the request low), and the clamp simulation with a ``rst_n`` pulse while off (``make clamp-sim``, run c1).
    * - R5
      - Draw state sampled at ``tile_first`` or per slice applies a later update to the last quads of a tile.
      - high
@@ -69,7 +69,7 @@ First review
      - A centred bump array leaves four sites outside the slices, and the top's VDD current then drops about 37 mV over thin straps. The IR split gave the slice more than a block needs.
      - high
      - The array origin is chosen to put lines of sites in the spine and the south channel. The split is 0.4% in a slice and 2.0% at the top.
-     - Open: the bump map script and the top's IR run.
+     - The bump map script (``scripts/bump_map.tcl``) found no origin that puts lines of sites in both the spine and the south channel, because the two lie at least 101.5 um apart. Origin (6.0, 28.0) meets the spine's legs and gives every slice four sites, but leaves the top only five VDD sites. The top's IR run is open.
    * - R12
      - The size bar of 1.5 times ``cells`` and the missing crossing bound made the limits easier than the requirements.
      - medium
