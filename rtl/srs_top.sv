@@ -225,7 +225,18 @@ module srs_top (
   logic [7:0]          slice_idle;
 
   assign clamp_enable = clamp_open | test_mode;
-  assign slice_reset_n = slice_rst_n | test_mode;
+  // The slices also enter reset with the reset pin, through the synchroniser's
+  // asynchronous stage, so they never run on the sequencer's state before it is reset.
+  assign slice_reset_n = (slice_rst_n & gclk_rst_async_n) | test_mode;
+
+  // CHECKS
+  // Checked only once both reset stages have released, so that a random start
+  // before the first reset trips nothing.
+  ack_only_when_off: assert property (@(posedge gclk) disable iff (gclk_rst_async_n !== 1'b1 || gclk_rst_n !== 1'b1)
+    pwr_off_ack |-> !clamp_open && !accept);
+
+  accept_with_clamps: assert property (@(posedge gclk) disable iff (gclk_rst_async_n !== 1'b1 || gclk_rst_n !== 1'b1)
+    accept |-> clamp_open && slice_rst_n && clock_enable);
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
     logic                   raw_pop;

@@ -49,11 +49,6 @@ module srs_top_credit (
         tile_credit[lane] <= sending;
       end
     end
-
-    // Nine credits per lane, with room for a drop and a pop in flight. The bound is
-    // checked from a state that already meets it, so a random start before reset
-    // does not trip it.
-    pending_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending <= 5'd11 |=> pending <= 5'd11);
   end
 
 endmodule

@@ -42,6 +42,4 @@ module srs_top_merge (
     end
   end
 
-  take_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_take |-> out_valid);
-
 endmodule

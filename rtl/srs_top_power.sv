@@ -139,8 +139,4 @@ module srs_top_power (
     end
   end
 
-  // CHECKS
-  ack_only_when_off: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pwr_off_ack |-> !clamp_open && !accept);
-  accept_with_clamps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> clamp_open && slice_rst_n && clock_enable);
-
 endmodule
