@@ -317,6 +317,24 @@ module srs_tb;
         fail($sformatf("%s: slice %0d accepts %0.3f quads a cycle, expected at least %0.2f", where, i, rate[i], floor));
   endtask
 
+  // With warps waiting in all four slices of a port, each slice gets a quarter of the port's
+  // warps. Two warps either way cover the turn in progress at each end of the window.
+  task automatic check_shares(int slice_before [LANES], int port_before [2], string where);
+    int  port;
+    int  port_count;
+    int  count;
+    real quarter;
+    for (int i = 0; i < LANES; i++) begin
+      port       = slice_port(i);
+      port_count = scoreboard.port_warps[port] - port_before[port];
+      count      = scoreboard.slice_warps[i] - slice_before[i];
+      quarter    = port_count / 4.0;
+      if (count < quarter - 2.0 || count > quarter + 2.0)
+        fail($sformatf("%s: slice %0d got %0d of the %0d warps of port %0d, expected a quarter",
+                       where, i, count, port_count, port));
+    end
+  endtask
+
   // Release the tiles held at tile_limit so that the first new quad stands gap cycles after the ack.
   task automatic release_after(real ack_time, int gap, int limit);
     @(negedge gclk);
@@ -436,13 +454,18 @@ module srs_tb;
   task automatic test_workload();
     real per_cycle;
     real rate [LANES];
+    int  slice_before [LANES];
+    int  port_before [2];
     write_draw_state(1'b1, 0);
     cycles(45);
     lanes(4, 4);
     traffic(1'b1);
     cycles(300);
+    slice_before = scoreboard.slice_warps;
+    port_before  = scoreboard.port_warps;
     measure(1024, per_cycle, rate);
     $display("FIGURE invocations_per_cycle %0.3f", per_cycle);
+    check_shares(slice_before, port_before, "four invocations a quad");
     if (per_cycle < 15.0)
       fail($sformatf("peak of %0.3f invocations a cycle, below 15.0", per_cycle));
     if (per_cycle < 16.0)
@@ -485,6 +508,20 @@ module srs_tb;
     real per_cycle;
     real rate [LANES];
     int  busy;
+
+    // After 127 quads of three invocations the open warp holds five, so a last quad of four
+    // is split over two warps at every tile end. The slices must still take a quad a cycle.
+    lanes(0, 0);
+    lane(0, 3, 3);
+    lane(3, 3, 3);
+    tiles.end_count[0] = 4;
+    tiles.end_count[3] = 4;
+    traffic(1'b1);
+    cycles(100);
+    measure(1024, per_cycle, rate);
+    check_rates(rate, 1.0, "tile ends split over two warps");
+    tiles.end_count[0] = -1;
+    tiles.end_count[3] = -1;
 
     // lanes 0 and 3 alone give invocations, so each port serves one slice
     lanes(0, 0);
@@ -607,11 +644,20 @@ module srs_tb;
   endtask
 
   task automatic test_backpressure();
+    int slice_before [LANES];
+    int port_before [2];
     lanes(0, 8);
     write_draw_state(1'b1, 0);
     traffic(1'b1);
     ready(50, 50);
-    cycles(300);
+    cycles(100);
+
+    // round robin with every slice backed up
+    slice_before = scoreboard.slice_warps;
+    port_before  = scoreboard.port_warps;
+    cycles(200);
+    check_shares(slice_before, port_before, "ports ready half the time");
+
     ready(20, 90);
     cycles(250);
     ready(0, 0);
@@ -637,6 +683,7 @@ module srs_tb;
     logic [31:0] value;
     bit          done;
     int          latency;
+    int          timeouts [4] = '{10, 32, 64, 128};   // then each upper bit of the field alone
 
     lanes(0, 4);
     traffic(1'b1);
@@ -693,13 +740,21 @@ module srs_tb;
     reg_traffic = 1'b0;
     wait_quiet(600);
     cycles(60);
-    if (tiles.index[2] == QUADS_PER_TILE - 1)
-      single_quad(2, 0, 4);
-    single_quad(2, 3, 40);
-    latency = scoreboard.last_latency[2];
-    $display("partial warp by a timeout of 10 on the port %0d cycles after its quad", latency);
-    if (latency < 11 || latency > 28)
-      fail($sformatf("partial warp by a timeout of 10 on the port %0d cycles after its quad, expected 11 to 28", latency));
+    foreach (timeouts[k]) begin
+      if (k > 0) begin
+        write_draw_state(1'b0, timeouts[k]);
+        cycles(45);
+      end
+      if (tiles.index[2] == QUADS_PER_TILE - 1)
+        single_quad(2, 0, 4);
+      scoreboard.last_latency[2] = -1;
+      single_quad(2, 3, timeouts[k] + 30);
+      latency = scoreboard.last_latency[2];
+      $display("partial warp by a timeout of %0d on the port %0d cycles after its quad", timeouts[k], latency);
+      if (latency < timeouts[k] + 1 || latency > timeouts[k] + 18)
+        fail($sformatf("partial warp by a timeout of %0d on the port %0d cycles after its quad, expected %0d to %0d",
+                       timeouts[k], latency, timeouts[k] + 1, timeouts[k] + 18));
+    end
 
     reg_traffic = 1'b1;
     traffic(1'b1);

@@ -116,6 +116,7 @@ module srs_tb_scoreboard
   longint invocations;
   longint port_invocations [2];
   int     port_warps [2];
+  int     slice_warps [LANES];
   int     port_busy [2];
   int     partial_warps;
   int     lane_quads [LANES];
@@ -166,6 +167,7 @@ module srs_tb_scoreboard
       lane_window[i]   = -1;
       lane_outcome[i]  = 0;
       lane_quads[i]    = 0;
+      slice_warps[i]   = 0;
       last_latency[i]  = 0;
       progress[i]      = 0;
     end
@@ -510,6 +512,7 @@ module srs_tb_scoreboard
       return;
 
     slice = record_slice(slot[0]);
+    slice_warps[slice]++;
     for (int j = 1; j < count; j++) begin
       if (record_slice(slot[j]) != slice)
         fail($sformatf("port %0d warp mixes slices %0d and %0d", port, slice, record_slice(slot[j])));

@@ -19,6 +19,7 @@ module srs_tb_tiles
   int send_percent [LANES];  // chance of sending when a credit is held
   int count_low [LANES];
   int count_high [LANES];
+  int end_count [LANES];     // invocations of the tile's last quad, -1 to draw as usual
   bit order_rule [LANES];    // wait for every lane before starting tile t+2
   bit flip_first [LANES];    // invert tile_first on the next quad, once
   bit promote_hint;          // draw state the quads are built for
@@ -44,6 +45,7 @@ module srs_tb_tiles
       send_percent[i] = 100;
       count_low[i]    = 1;
       count_high[i]   = 1;
+      end_count[i]    = -1;
       order_rule[i]   = 1'b1;
       flip_first[i]   = 1'b0;
       credits[i]      = 0;
@@ -242,6 +244,8 @@ module srs_tb_tiles
 
         if (send) begin
           count = $urandom_range(count_high[i], count_low[i]);
+          if (index[i] == QUADS_PER_TILE - 1 && end_count[i] >= 0)
+            count = end_count[i];
           tile_valid[i]           <= 1'b1;
           tile_first[i]           <= starting ^ flip_first[i];
           tile_data[320*i +: 320] <= build_quad(i, count, promote_hint);
