@@ -6,11 +6,14 @@ SLICE_COMMON := flow/common.tcl $(SLICE_SDC)
 # Keeps a step's output in its log, and shows the end of the log if the step fails.
 logged = > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
 
 slice-synth: $(SLICE_DIR)/synth.v
 slice-floorplan: $(SLICE_DIR)/floorplan.odb
 slice-place: $(SLICE_DIR)/placed.odb
+slice-cts: $(SLICE_DIR)/cts.odb
+slice-route: $(SLICE_DIR)/routed.odb
+slice-final: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v
 slice-abstract: $(SLICE_DIR)/srs_slice.lef $(foreach corner,slow fast typical,$(SLICE_DIR)/srs_slice_$(corner).lib)
 
 # SYNTHESIS
@@ -27,13 +30,38 @@ $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/synth.v $(SLICE_COMMON) \
 
 # PLACEMENT
 $(SLICE_DIR)/placed.odb $(SLICE_DIR)/placed.def $(SLICE_DIR)/placed.v &: $(SLICE_DIR)/floorplan.odb $(SLICE_COMMON) \
-    flow/slice/placement.tcl flow/slice/scan_stitch.tcl flow/slice/scan_check.tcl
+    flow/checks.tcl flow/slice/placement.tcl flow/slice/scan_stitch.tcl flow/slice/scan_check.tcl
 	SLICE_DIR=$(SLICE_DIR) $(RUN_PNR) flow/slice/placement.tcl $(call logged,$(SLICE_DIR)/placement.log)
+
+# CLOCK TREE
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/placed.odb $(SLICE_COMMON) flow/slice/cts.tcl flow/slice/reports.tcl \
+    flow/slice/scan_check.tcl
+	SLICE_DIR=$(SLICE_DIR) $(RUN_PNR) flow/slice/cts.tcl $(call logged,$(SLICE_DIR)/cts.log)
+
+# ROUTING
+$(SLICE_DIR)/routed.odb: $(SLICE_DIR)/cts.odb $(SLICE_COMMON) flow/slice/route.tcl flow/slice/reports.tcl
+	SLICE_DIR=$(SLICE_DIR) $(RUN_PNR) flow/slice/route.tcl $(call logged,$(SLICE_DIR)/route.log)
+
+# FILL, NETLIST AND PARASITICS
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef &: \
+    $(SLICE_DIR)/routed.odb $(SLICE_COMMON) flow/slice/final.tcl flow/slice/reports.tcl
+	SLICE_DIR=$(SLICE_DIR) $(RUN_PNR) flow/slice/final.tcl $(call logged,$(SLICE_DIR)/final.log)
+
+# GDS
+# The kit's cells are merged by name and stay instances; the layer map is the platform's.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SLICE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+SLICE_GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/slice/gds.py
+	klayout -zz -r flow/slice/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(SLICE_GDS_LEFS)" -rd cells="$(SLICE_GDS_CELLS)" \
+	  -rd def_file=$< -rd out=$@ $(call logged,$(SLICE_DIR)/gds.log)
 
 # ABSTRACT
 # Each view is written in a session of its own, so that no corner's delays leak into another.
-$(SLICE_DIR)/srs_slice.lef: $(SLICE_DIR)/placed.odb flow/slice/abstract.tcl
+$(SLICE_DIR)/srs_slice.lef: $(SLICE_DIR)/final.odb flow/slice/abstract.tcl
 	SLICE_DIR=$(SLICE_DIR) SLICE_VIEW=lef $(RUN_PNR) flow/slice/abstract.tcl $(call logged,$(SLICE_DIR)/abstract_lef.log)
 
-$(SLICE_DIR)/srs_slice_%.lib: $(SLICE_DIR)/placed.odb $(SLICE_COMMON) flow/slice/abstract.tcl
+$(SLICE_DIR)/srs_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_COMMON) flow/slice/abstract.tcl
 	SLICE_DIR=$(SLICE_DIR) SLICE_VIEW=$* $(RUN_PNR) flow/slice/abstract.tcl $(call logged,$(SLICE_DIR)/abstract_$*.log)

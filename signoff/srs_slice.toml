@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after the first placement"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test mode is carried out by the top, which opens the clamps, runs the slice clock and releases the slice reset; no register of the slice reads the port"
+
 # Port budgets derived in the plan (Slice port budgets)
 [[timing.port]]
 name = "*"

@@ -2,7 +2,7 @@ source flow/common.tcl
 set slice_dir $::env(SLICE_DIR)
 set view $::env(SLICE_VIEW)
 
-read_db $slice_dir/placed.odb
+read_db $slice_dir/final.odb
 
 # LEF
 if {$view eq "lef"} {
@@ -25,8 +25,9 @@ foreach line $sdc_lines {
   }
 }
 close $channel
+set ::clock_tree_built 1
 read_sdc $slice_dir/abstract_$view.sdc
 
 set_kit_parasitics
-estimate_parasitics -placement
+read_spef $slice_dir/final.spef
 write_timing_model -library_name srs_slice_$view -cell_name srs_slice $slice_dir/srs_slice_$view.lib
