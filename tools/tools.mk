@@ -8,3 +8,6 @@ RUN_SYNTH = SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl
 
 # Layout scripts are OpenROAD Tcl.
 RUN_PNR = $(PNR_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Settings of the layout tool's own, sourced by the layout steps that read PNR_SETTINGS.
+PNR_SETTINGS ?= tools/pnr_settings.tcl
