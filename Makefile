@@ -4,6 +4,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
+include flow/stamps.mk
 include tools/tools.mk
 include flow/slice.mk
 include tools/eqcheck.mk

@@ -5,30 +5,48 @@ TOP_RTL ?= $(sort $(wildcard rtl/srs_top*.sv)) \
 TOP_SDC := constraints/srs_top_func.sdc
 TOP_COMMON := flow/common.tcl flow/top/setup.tcl $(TOP_SDC)
 
-# The slice comes in as a macro. Its ports are read from its RTL, its timing from the
-# slow view of the placed slice once that exists, else it stays a black box.
+# The slice comes in as a macro: its ports from its RTL, its size and pins from its
+# abstract, its timing from its view at each corner.
 TOP_SLICE_DIR ?= build/srs_slice
 TOP_SLICE_LEF ?= $(TOP_SLICE_DIR)/srs_slice.lef
-TOP_SLICE_LIB ?= $(wildcard $(TOP_SLICE_DIR)/srs_slice_slow.lib)
+TOP_SLICE_LIB ?= $(TOP_SLICE_DIR)/srs_slice_slow.lib
+TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(foreach corner,slow typical fast,$(TOP_SLICE_DIR)/srs_slice_$(corner).lib)
+
+# SOURCES OF EACH STAGE
+STAMP_FILES_top_synth = $(TOP_RTL) rtl/srs_slice.sv $(TOP_COMMON) tools/synth.tcl
+STAMP_FILES_top_floorplan = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/floorplan.tcl flow/top/outline.tcl \
+  flow/top/macros.tcl flow/top/pins.tcl flow/top/power_grid.tcl
+STAMP_FILES_top_place = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/placement.tcl flow/top/outline.tcl \
+  flow/top/regions.tcl flow/top/units.tcl
+STAMP_FILES_top_cts = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/cts.tcl
+STAMP_FILES_top_global_route = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/global_route.tcl
+STAMP_FILES_top_route = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/detailed_route.tcl
+STAMP_FILES_top_channels = $(TOP_COMMON) flow/top/channels.tcl flow/top/outline.tcl
+STAMP_FILES_top_congestion = $(TOP_COMMON) flow/top/congestion_map.tcl
 
 # Instantiated cells that synthesis and repair must leave alone: the clamp gates and
 # the slice clock gate.
 TOP_DONT_TOUCH := *u_clamp* *u_slice_clock_gate*
 
-TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
-  TOP_DONT_TOUCH="$(TOP_DONT_TOUCH)"
+# PNR_SETTINGS names a script of the layout tool's own settings, if the tools
+# folder gives one.
+TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) SLICE_DIR=$(TOP_SLICE_DIR) TOP_DONT_TOUCH="$(TOP_DONT_TOUCH)" \
+  PNR_SETTINGS=$(PNR_SETTINGS)
 
-.PHONY: top-synth top-floorplan top-place top-channels
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-channels
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/placed.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-global-route: $(TOP_DIR)/global_route.odb
+top-route: $(TOP_DIR)/routed.odb
 top-channels: $(TOP_DIR)/channels.rpt $(TOP_DIR)/congestion.png
 
 $(TOP_DIR)/%: FLOW_THREADS = $(TOP_THREADS)
 
 # SYNTHESIS
-$(TOP_DIR)/synth.v: $(TOP_RTL) rtl/srs_slice.sv $(TOP_SLICE_LIB) $(TOP_COMMON) tools/synth.tcl
+$(TOP_DIR)/synth.v: $(TOP_SLICE_LIB) $(call stamp,top_synth)
 	mkdir -p $(TOP_DIR)
 	SYNTH_TOP=srs_top SYNTH_FILES="$(TOP_RTL) rtl/srs_slice.sv" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_BLACKBOXES=srs_slice SYNTH_MACRO_LIBS="$(TOP_SLICE_LIB)" SYNTH_FLAVOURS="L R" \
@@ -36,20 +54,31 @@ $(TOP_DIR)/synth.v: $(TOP_RTL) rtl/srs_slice.sv $(TOP_SLICE_LIB) $(TOP_COMMON) t
 	$(RUN_SYNTH) > $(TOP_DIR)/synth.log 2>&1
 
 # FLOORPLAN
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_COMMON) \
-    flow/top/floorplan.tcl flow/top/outline.tcl flow/top/macros.tcl flow/top/pins.tcl \
-    flow/top/power_grid.tcl
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_SLICE_VIEWS) $(call stamp,top_floorplan)
 	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/floorplan.tcl > $(TOP_DIR)/floorplan.log 2>&1
 
 # PLACEMENT
-$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/floorplan.odb $(TOP_COMMON) \
-    flow/top/placement.tcl flow/top/outline.tcl flow/top/units.tcl
+$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/floorplan.odb $(call stamp,top_place)
 	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/placement.tcl > $(TOP_DIR)/placement.log 2>&1
 
+# CLOCK TREE
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb $(TOP_SLICE_VIEWS) $(call stamp,top_cts)
+	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/cts.tcl > $(TOP_DIR)/cts.log 2>&1
+
+# ROUTING
+# The global route's log gives the tracks used beyond the routing reserve, before
+# and after repair. Detailed routing is meant to start from none.
+$(TOP_DIR)/global_route.odb $(TOP_DIR)/global_route.def &: $(TOP_DIR)/cts.odb $(call stamp,top_global_route)
+	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/global_route.tcl > $(TOP_DIR)/global_route.log 2>&1
+
+$(TOP_DIR)/routed.odb $(TOP_DIR)/routed.def &: $(TOP_DIR)/global_route.odb $(call stamp,top_route)
+	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/detailed_route.tcl > $(TOP_DIR)/detailed_route.log 2>&1
+
 # CHANNEL WIRES AND CONGESTION
-$(TOP_DIR)/channels.rpt: $(TOP_DIR)/placed.odb $(TOP_COMMON) flow/top/channels.tcl flow/top/outline.tcl
+# Both read the final placement and its global routes.
+$(TOP_DIR)/channels.rpt: $(TOP_DIR)/global_route.odb $(call stamp,top_channels)
 	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/channels.tcl > $(TOP_DIR)/channels.log 2>&1
 
-$(TOP_DIR)/congestion.png: $(TOP_DIR)/placed.def $(TOP_COMMON) flow/top/congestion_map.tcl
+$(TOP_DIR)/congestion.png: $(TOP_DIR)/global_route.def $(call stamp,top_congestion)
 	$(TOP_LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(TOP_THREADS) \
 	  -exit flow/top/congestion_map.tcl > $(TOP_DIR)/congestion_map.log 2>&1

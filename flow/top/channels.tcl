@@ -1,20 +1,17 @@
 source flow/top/setup.tcl
 
-read_db $top_dir/placed.odb
-read_top_timing
-read_sdc constraints/srs_top_func.sdc
-set_kit_parasitics
+# The global routes of the final placement are stored with it.
+read_db $top_dir/global_route.odb
 source flow/top/outline.tcl
-
-# GLOBAL ROUTE
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_report_file $top_dir/congestion.rpt
 
 # CUTS
 # A cut is a line across a channel, or across a slice for M7. A net crosses it when
-# one of its guides on a layer of the right direction spans the line.
+# one of its guides on a layer of the right direction spans the line. The channels
+# along the south arm are also cut between the slices, where a warp that changes
+# slice passes.
 set x_centres [lmap index {0 1 2 3} {expr {$index * $pitch_x + $slice_side / 2.0}}]
+set x_junctions [lmap index {1 2 3} {expr {$index * $pitch_x - $channel_x / 2.0}}]
+set south_x [lsort -real [concat $x_centres $x_junctions]]
 set lower_row_y [expr {$south_channel + $pitch_y}]
 set upper_row_y [expr {$south_channel + 2 * $pitch_y}]
 set south_mid [expr {$south_channel + $slice_side / 2.0}]
@@ -25,8 +22,8 @@ set east_x [lrange $x_centres 2 3]
 
 # Each entry: channel, direction of travel, span across the channel, cut positions.
 set channels [list \
-  [list south east-west [list 0 $south_channel] $x_centres] \
-  [list "above south arm" east-west [list [expr {$south_channel + $slice_side}] $lower_row_y] $x_centres] \
+  [list south east-west [list 0 $south_channel] $south_x] \
+  [list "above south arm" east-west [list [expr {$south_channel + $slice_side}] $lower_row_y] $south_x] \
   [list "between west rows" east-west [list [expr {$lower_row_y + $slice_side}] $upper_row_y] $west_x] \
   [list north east-west [list [expr {$upper_row_y + $slice_side}] $die_height] $west_x] \
   [list "spine, south leg" east-west [list $spine_y $notch_y] $east_x] \

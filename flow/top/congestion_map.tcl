@@ -2,8 +2,8 @@ source flow/top/setup.tcl
 
 read_physical
 read_lef $slice_lef
-read_def $top_dir/placed.def
-set_routing_layers -signal M2-M7 -clock M2-M7
+read_def $top_dir/global_route.def
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # PICTURE
 # The estimate from the placed nets (RUDY) is drawn, over the cells. Routing

@@ -28,18 +28,40 @@ proc snap {length step mode} {
 proc down {x} { expr {floor($x)} }
 proc nearest {x} { expr {round($x)} }
 
+# SLICE GRID
+# The slices' pins lie on the slice's own routing tracks, so a slice must stand
+# where the top's tracks of the same layers meet them: its x on a multiple of the
+# pitches of M3 and M5, its y on one of M4 and M6. Off that grid the router finds
+# no way into 2,675 of each slice's pins.
+proc least_common_multiple {layers} {
+  set result 1
+  foreach name $layers {
+    set pitch [[[ord::get_db_tech] findLayer $name] getPitch]
+    set a $result
+    set b $pitch
+    while {$b != 0} {
+      lassign [list $b [expr {$a % $b}]] a b
+    }
+    set result [expr {$result / $a * $pitch}]
+  }
+  return [ord::dbu_to_microns $result]
+}
+set slice_step_x [least_common_multiple {M3 M5}]
+set slice_step_y [least_common_multiple {M4 M6}]
+
 # CHANNELS
 # Channels may be at most 12 um wide, so every pitch is rounded down to the grid.
 set channel_limit 12.0
-set south_channel [snap $channel_limit $site_height down]
-set pitch_x [snap [expr {$slice_side + $channel_limit}] $site_width down]
-set pitch_y [snap [expr {$slice_side + $channel_limit}] $site_height down]
+set south_channel [snap $channel_limit $slice_step_y down]
+set pitch_x [snap [expr {$slice_side + $channel_limit}] $slice_step_x down]
+set pitch_y [snap [expr {$slice_side + $channel_limit}] $slice_step_y down]
 set channel_x [expr {$pitch_x - $slice_side}]
 set channel_y [expr {$pitch_y - $slice_side}]
 
 # DIE
-set die_width [expr {4 * $pitch_x}]
-set die_height [expr {$south_channel + 3 * $pitch_y}]
+# The east and north channels end on the placement grid.
+set die_width [snap [expr {3 * $pitch_x + $slice_side + $channel_limit}] $site_width down]
+set die_height [snap [expr {$south_channel + 2 * $pitch_y + $slice_side + $channel_limit}] $site_height down]
 
 # Slice origins: the south arm holds 0 to 3, the west arm 4 to 7.
 set slice_origins [dict create]

@@ -101,21 +101,57 @@ foreach lane {5 4 7 6} {
 }
 
 # DISPATCH PORTS (south edge)
-# Port 0 leaves under slices 0 and 1, port 1 under slices 2 and 3.
-set port_ends [list \
-  0 [list $end_gap [expr {$pitch_x + $slice_side}]] \
-  1 [list [expr {2 * $pitch_x}] [expr {3 * $pitch_x + $slice_side}]]]
-foreach {port ends} $port_ends {
-  lassign $ends from to
-  set names [ports_by_bit [list disp${port}_valid disp${port}_data\[*\] disp${port}_ready]]
-  place_edge_pins $names north $from $to 0 {M5 M3}
+# Port 0 leaves under slice 0 and port 1 under slice 2. Spread under two slices,
+# a port needs its two near sources and the merged stream carried to the far half
+# of its pins, which puts some 600 wires through the south channel between the
+# two slices, against about 480 tracks that global routing can use there. Each
+# data pin lies under the warp pin of the same bit of its slice, on the same
+# layer, so that the slice's own warp and the stream that drops over the slice
+# run straight to it. Valid and ready take the ends.
+foreach {port slice} {0 0 1 2} {
+  set origin_x [lindex [dict get $slice_origins $slice] 0]
+  set inset [expr {$pin_length / 2.0}]
+  set step [expr {$slice_side / 400.0}]
+  for {set bit 0} {$bit < 400} {incr bit} {
+    set mterm [$slice_master findMTerm "warp_data\[$bit\]"]
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    set x [on_track $layer [expr {$origin_x + [ord::dbu_to_microns [expr {([$shape xMin] + [$shape xMax]) / 2}]]}]]
+    place_pin -pin_name "disp${port}_data\[$bit\]" -layer $layer -location [list $x $inset] \
+      -pin_size [list [dict get $pin_widths $layer] $pin_length]
+    if {$bit == 0} {
+      set first_x $x
+    }
+  }
+  place_pin -pin_name disp${port}_valid -layer M5 -location [list [on_track M5 [expr {$first_x - 2 * $step}]] $inset] \
+    -pin_size [list [dict get $pin_widths M5] $pin_length]
+  place_pin -pin_name disp${port}_ready -layer M5 -location [list [on_track M5 [expr {$x + 2 * $step}]] $inset] \
+    -pin_size [list [dict get $pin_widths M5] $pin_length]
 }
 
 # REGISTER PORT, POWER HANDSHAKE AND SCAN (north edge of the west arm)
-# Each scan chain keeps its input and output side by side.
-set scan_names {}
+# Each scan chain keeps its input and output side by side. The chains of each
+# slice column follow west to east, then the top's own chains, and those of
+# slices 2 and 3 come last, nearest the spine, so that their wires go down the
+# spine and stay out of the channel above slice 1, which carries lane 0.
+set chains_per_slice 10
 set chain_count [llength [get_ports {scan_in[*]}]]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+set chain_order {}
+foreach slice {6 4 0 7 5 1} {
+  for {set chain 0} {$chain < $chains_per_slice} {incr chain} {
+    lappend chain_order [expr {$slice * $chains_per_slice + $chain}]
+  }
+}
+for {set chain [expr {8 * $chains_per_slice}]} {$chain < $chain_count} {incr chain} {
+  lappend chain_order $chain
+}
+foreach slice {2 3} {
+  for {set chain 0} {$chain < $chains_per_slice} {incr chain} {
+    lappend chain_order [expr {$slice * $chains_per_slice + $chain}]
+  }
+}
+set scan_names {}
+foreach chain $chain_order {
   lappend scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set north_names [concat \

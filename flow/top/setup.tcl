@@ -3,14 +3,45 @@ set kit_flavours {L R}
 source flow/common.tcl
 
 set top_dir $::env(TOP_DIR)
-set slice_lef $::env(SLICE_LEF)
-set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : ""}]
+set slice_dir $::env(SLICE_DIR)
+set slice_lef $slice_dir/srs_slice.lef
 
-# Timing views of the kit and, once the slice has one, of the slice.
-proc read_top_timing {} {
-  read_timing_libraries slow
-  if {$::slice_lib ne ""} {
-    read_liberty $::slice_lib
+# Timing views of the kit and, once the slice has them, of the slice, at each
+# corner given.
+proc read_top_timing {{corners slow}} {
+  read_timing_libraries $corners
+  foreach corner $corners {
+    set view $::slice_dir/srs_slice_$corner.lib
+    if {![file exists $view]} {
+      continue
+    }
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $view
+    } else {
+      read_liberty $view
+    }
+  }
+}
+
+# Settings of the layout tool's own, which the tools folder keeps and the make
+# include names. They are stored with the design, so each step gives them again
+# once the design is read.
+proc apply_tool_settings {} {
+  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+  }
+}
+
+# Setup and hold at each corner on the parasitics at hand.
+proc report_corner_timing {name} {
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+      > $::top_dir/${name}_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -digits 1 \
+      > $::top_dir/${name}_hold_$corner.rpt
+    puts [format "%s %s: worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps, total %.1f ps" \
+      $name $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
   }
 }
 
@@ -33,8 +64,12 @@ proc keep_instantiated_cells {} {
 }
 
 # New cells come from the LVT library alone. The RVT library is read only for the
-# instantiated clamp gates and clock gate.
+# instantiated clamp gates and clock gate. The kit's list bars the delay cells with
+# the other weak cells, but hold repair on the 2,600 lane inputs needs them: each
+# input has a minimum delay of 0 against a clock tree of about 400 ps with 5%
+# derates, and one HB4 gives the 55 ps (slow) that three plain buffers would.
 proc set_top_dont_use {} {
   set_kit_dont_use
   set_dont_use {*_ASAP7_75t_R}
+  unset_dont_use {HB*xp67_ASAP7_75t_L}
 }

@@ -28,11 +28,18 @@ proc area_of {x y} {
   return "elsewhere"
 }
 
-# Units by the start of their instance names.
+# Units by the start of their instance names, the first that fits naming a cell.
+# The rest of a dispatch unit is its port: arbiter, skid and output registers.
 set units {u_regs u_bridge u_power u_tiles u_credit u_reset_sync u_cfg_reset_sync
-  u_status_reset_sync u_slice_clock_gate u_dispatch0 u_dispatch1}
+  u_status_reset_sync u_slice_clock_gate}
 for {set index 0} {$index < 8} {incr index} {
   lappend units "g_lane\[$index\].u_edge" "g_slice\[$index\].u_clamp"
+}
+foreach port {0 1} {
+  for {set source 0} {$source < 4} {incr source} {
+    lappend units "u_dispatch$port.g_source\[$source\].u_capture"
+  }
+  lappend units "u_dispatch$port.u_premerge" "u_dispatch$port"
 }
 
 set members [dict create]
@@ -50,10 +57,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set report [open $top_dir/units.rpt w]
-puts $report [format "%-26s %6s %17s  %s" unit cells centre "cells by area"]
+puts $report [format "%-36s %6s %17s  %s" unit cells centre "cells by area"]
 foreach unit $units {
   if {![dict exists $members $unit]} {
-    puts $report [format "%-26s %6d" $unit 0]
+    puts $report [format "%-36s %6d" $unit 0]
     continue
   }
   set points [dict get $members $unit]
@@ -71,7 +78,7 @@ foreach unit $units {
   foreach {area cells} [lsort -stride 2 -index 1 -integer -decreasing $by_area] {
     lappend shares "$area $cells"
   }
-  puts $report [format "%-26s %6d (%7.1f %7.1f)  %s" $unit $count \
+  puts $report [format "%-36s %6d (%7.1f %7.1f)  %s" $unit $count \
     [expr {$sum_x / $count}] [expr {$sum_y / $count}] [join $shares ", "]]
 }
 close $report

@@ -1,0 +1,391 @@
+set block [ord::get_db_block]
+set lower_row_y [expr {$south_channel + $pitch_y}]
+set upper_row_y [expr {$south_channel + 2 * $pitch_y}]
+
+proc bare_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+
+# Instances by name pattern
+proc matching_insts {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [bare_name $inst]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A unit held to a box during global placement. A cell joins the first group that
+# names it.
+proc hold_to_area {name box insts} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+}
+
+# Channels below and above a slice
+proc channel_below {index} {
+  lassign [dict get $::slice_origins $index] x y
+  set bottom [expr {$y == $::south_channel ? 0 : $y - ($::pitch_y - $::slice_side)}]
+  return [list $x $bottom [expr {$x + $::slice_side}] $y]
+}
+
+proc channel_above {index} {
+  lassign [dict get $::slice_origins $index] x y
+  set top [expr {$y + $::slice_side}]
+  return [list $x $top [expr {$x + $::slice_side}] [expr {$top + $::pitch_y - $::slice_side}]]
+}
+
+# SINGLE SOURCES
+# The power sequencer, the gclk side of the register bridge and the slice clock gate
+# drive all eight slices, and the tile sequencer and the credit queues serve all
+# eight lanes. They stay at the spine's corner, about 260 um from the furthest
+# slice pin and 170 um from the furthest lane pin.
+hold_to_area notch_corner [list \
+  $spine_x [expr {$south_channel + $slice_side}] $notch_x $notch_y] \
+  [matching_insts {u_power.* u_bridge.* u_slice_clock_gate.* u_tiles.* u_credit.* u_reset_sync.*}]
+
+# The register port stays under its pins, out of the channel between the west
+# columns, which carries lanes 4 and 6.
+hold_to_area register_port [list 0 [expr {$upper_row_y + $slice_side}] $pitch_x $die_height] \
+  [matching_insts {u_regs.* u_cfg_reset_sync.*}]
+
+# LANE EDGE REGISTERS
+# Each lane's edge register sits in the spine behind its own stretch of notch pins,
+# found from the pins themselves. Lanes 4 and 6 run west along a channel of the
+# west arm, so their registers sit at its mouth: from there no pin of their slice
+# is nearer by the next channel, which carries another lane. Lane 6 takes the
+# north channel east of slice 6, and the register port keeps the part above it.
+set spine_depth [expr {$notch_x - $spine_x}]
+set mouth 12.0
+for {set lane 0} {$lane < 8} {incr lane} {
+  set low_x $die_width
+  set high_x 0
+  set low_y $die_height
+  set high_y 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^tile_(data|valid|first|credit)\\\[(\\d+)\\\]$" [$bterm getName] -> kind bit]} {
+      continue
+    }
+    if {($kind eq "data" ? $bit / 320 : $bit) != $lane} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set low_x [expr {min($low_x, [ord::dbu_to_microns [$box xMin]])}]
+    set high_x [expr {max($high_x, [ord::dbu_to_microns [$box xMax]])}]
+    set low_y [expr {min($low_y, [ord::dbu_to_microns [$box yMin]])}]
+    set high_y [expr {max($high_y, [ord::dbu_to_microns [$box yMax]])}]
+  }
+  if {$high_y <= $notch_y} {
+    set box [list $low_x [expr {$notch_y - $spine_depth}] $high_x $notch_y]
+  } else {
+    set box [list $spine_x $low_y $notch_x $high_y]
+  }
+  if {$lane == 4} {
+    set box [list $spine_x [expr {$lower_row_y + $slice_side}] $notch_x [expr {$upper_row_y + $mouth}]]
+  } elseif {$lane == 6} {
+    set box [list $pitch_x [expr {$upper_row_y + $slice_side}] $notch_x $die_height]
+  }
+  hold_to_area lane_$lane $box [matching_insts [list "g_lane\\\[$lane\\\].u_edge.*"]]
+}
+
+# WARP PATH
+# The channel below each slice is cut into bins across the slice's width. Every
+# bit of a clamp bank, capture register, pre-merge and port register goes to the
+# bin under the pin that it serves, so that each warp bit runs straight from its
+# slice to its port and a stream over a slice keeps the slice's width on M7. The
+# pre-merges sit above slices 0 and 1, under the warp pins of slices 4 and 5, where
+# the streams of slices 6 and 7 land. A port's arbiter and valid registers sit
+# under its middle pins, from where their selects and enables fan out to all 400
+# bits. The pop and idle bits of a clamp feed the credits and the drain check, and
+# its scan bits run from the slice's north edge to the scan pins, so those stay
+# free.
+set bins_per_slice 32
+set bin_width [expr {$slice_side / $bins_per_slice}]
+set capture_slices {0 {0 1 4 6} 1 {2 3 5 7}}
+set premerge_slices {0 4 1 5}
+set port_slices {0 0 1 2}
+set middle_bit 200
+
+# Slice pins
+set slice_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_slice\[(\d)\]\.u_slice$} [bare_name $inst] -> index]} {
+    dict set slice_insts $index $inst
+  }
+}
+
+proc centre_x {box} {
+  ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc slice_pin_x {slice pin} {
+  centre_x [[[dict get $::slice_insts $slice] findITerm $pin] getBBox]
+}
+
+# Bin under or over a pin's x
+proc bin_key {slice x {side below}} {
+  set origin [lindex [dict get $::slice_origins $slice] 0]
+  return [list $slice $side [expr {int(floor(($x - $origin) / $::bin_width))}]]
+}
+
+# Bit of each clamp, capture, pre-merge and port register
+set bin_members [dict create]
+foreach inst [$block getInsts] {
+  set name [bare_name $inst]
+  if {[regexp {^g_slice\[(\d)\]\.u_clamp\.g_bit\[(\d+)\]\.} $name -> slice bit]} {
+    if {$bit < 1 || $bit > 401} {
+      continue
+    }
+    set pin [expr {$bit == 1 ? "warp_valid" : "warp_data\[[expr {$bit - 2}]\]"}]
+  } elseif {[regexp {^u_dispatch(\d)\.g_source\[(\d)\]\.u_capture\.(\w+)(\[(\d+)\])?} $name -> port source register - bit]} {
+    set slice [lindex [dict get $capture_slices $port] $source]
+    set pin [expr {$register eq "out_data" ? "warp_data\[$bit\]" : "warp_valid"}]
+  } elseif {[regexp {^u_dispatch(\d)\.u_premerge\.(\w+)(\[(\d+)\])?} $name -> port register - bit]} {
+    set slice [dict get $premerge_slices $port]
+    set pin [expr {$register eq "out_data" ? "warp_data\[$bit\]" : "warp_valid"}]
+  } elseif {[regexp {^u_dispatch(\d)\.(\w+)(\[(\d+)\])?} $name -> port register - bit]} {
+    set port_pin "disp${port}_data\[[expr {$register in {disp_data skid_data} ? $bit : $middle_bit}]\]"
+    set x [centre_x [[$block findBTerm $port_pin] getBBox]]
+    dict lappend bin_members [bin_key [dict get $port_slices $port] $x] $inst
+    continue
+  } else {
+    continue
+  }
+  dict lappend bin_members [bin_key $slice [slice_pin_x $slice $pin]] $inst
+}
+
+# Group of a bin, made on first use. A bin of the south channel that lies beside
+# a slice, under the foot of a channel between two slices, also takes the channel
+# above it up to the same height again: the stream that enters a port there passes
+# at its full width, and the port's cells find room above it.
+proc bin_group {key} {
+  set name "bin_[join $key _]"
+  if {[$::block findGroup $name] eq "NULL"} {
+    lassign $key slice side index
+    lassign [channel_$side $slice] x0 y0 x1 y1
+    if {$y0 == 0 && ($index < 0 || $index >= $::bins_per_slice)} {
+      set y1 [expr {2 * $y1}]
+    }
+    set x0 [expr {$x0 + $index * $::bin_width}]
+    hold_to_area $name [list $x0 $y0 [expr {$x0 + $::bin_width}] $y1] {}
+  }
+  return [$::block findGroup $name]
+}
+
+dict for {key members} $bin_members {
+  set group [bin_group $key]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+# In the votes that follow, each port pin counts for the bin above it.
+set pin_groups [dict create]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^disp(\d)_} [$bterm getName] -> port]} {
+    set key [bin_key [dict get $port_slices $port] [centre_x [$bterm getBBox]]]
+    dict set pin_groups [$bterm getName] [[bin_group $key] getName]
+  }
+}
+
+# UNNAMED CELLS
+# Synthesis and port buffering leave the muxes, inverters and buffers around the
+# registers without a unit name. Global placement keeps every cell out of the
+# regions of groups that it does not belong to, so such a cell would be pushed to
+# the nearest free corner. A cell whose grouped loads all lie in one group joins
+# it, so that a mux goes with the register that it feeds. Otherwise each small net
+# of the cell votes for the group that holds most of its other cells, and the cell
+# joins the group with at least half of the votes and more than any other. The
+# passes repeat because each new member can pull in its own neighbours.
+set small_net 6
+
+# Groups on a small net, with counts
+proc net_groups {net inst inputs_only} {
+  set members [dict create]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $::small_net} {
+    return $members
+  }
+  foreach bterm [$net getBTerms] {
+    if {[dict exists $::pin_groups [$bterm getName]]} {
+      dict incr members [dict get $::pin_groups [$bterm getName]]
+    }
+  }
+  foreach other [$net getITerms] {
+    set group [[$other getInst] getGroup]
+    if {[$other getInst] ne $inst && $group ne "NULL" && (!$inputs_only || [$other isInputSignal])} {
+      dict incr members [$group getName]
+    }
+  }
+  return $members
+}
+
+# Passes over the unnamed cells
+for {set pass 0} {$pass < 4} {incr pass} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set load_groups [dict create]
+    set votes [dict create]
+    set total 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        set load_groups [dict merge $load_groups [net_groups $net $inst 1]]
+      }
+      set members [net_groups $net $inst 0]
+      if {[dict size $members] > 0} {
+        dict incr votes [lindex [lsort -stride 2 -index 1 -integer -decreasing $members] 0]
+        incr total
+      }
+    }
+    set best ""
+    if {[dict size $load_groups] == 1} {
+      set best [dict keys $load_groups]
+    } else {
+      lassign [lsort -stride 2 -index 1 -integer -decreasing $votes] winner count - runner_up
+      if {$total > 0 && 2 * $count >= $total && ($runner_up eq "" || $count > $runner_up)} {
+        set best $winner
+      }
+    }
+    if {$best ne ""} {
+      [$block findGroup $best] addInst $inst
+      incr joined
+    }
+  }
+  puts "regions: pass $pass joined $joined unnamed cells"
+}
+
+# STREAM TURNS
+# A stream that turns from one channel into another gets a buffer for each bit at
+# the turn, in the bin where the bit arrives. Each part then has one straight way,
+# and the router cannot take a shortcut through a channel that is full already.
+# The pre-merged stream of slices 5 and 7 comes down over slice 1 and turns east
+# to port 1 in the south channel, clear of lane 0 in the channel above slice 1.
+# The warps of slice 3 rise over slice 3, run west above the south arm and drop
+# over slice 2 onto port 1, so that only the 5/7 stream passes along the south
+# channel under port 1.
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set repeaters 0
+
+# Turn buffers of a register, each turn as {name slice side x}
+proc insert_turns {flop turns} {
+  set own_group [$flop getGroup]
+  foreach iterm [$flop getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set far_loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] getGroup] ne $own_group} {
+        lappend far_loads $load
+      }
+    }
+    if {$far_loads eq ""} {
+      continue
+    }
+    foreach turn $turns {
+      lassign $turn name slice side x
+      set repeater [odb::dbInst_create $::block $::repeater_master $name]
+      set far_net [odb::dbNet_create $::block $name]
+      foreach load $far_loads {
+        $load disconnect
+        $load connect $far_net
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $far_net
+      [bin_group [bin_key $slice $x $side]] addInst $repeater
+      set net $far_net
+      incr ::repeaters
+    }
+  }
+}
+
+# 5/7 stream and slice 3's warp
+foreach flop [matching_insts {u_dispatch1.u_premerge.out_data*}] {
+  regexp {\[(\d+)\]} [bare_name $flop] -> bit
+  insert_turns $flop [list [list "stream_5_7_turn_$bit" 1 below [slice_pin_x 5 "warp_data\[$bit\]"]]]
+}
+foreach flop [matching_insts {u_dispatch1.g_source?1?.u_capture.out_data*}] {
+  regexp {out_data\[(\d+)\]} [bare_name $flop] -> bit
+  set port_x [centre_x [[$block findBTerm "disp1_data\[$bit\]"] getBBox]]
+  insert_turns $flop [list \
+    [list "stream_3_rise_$bit" 3 above [slice_pin_x 3 "warp_data\[$bit\]"]] \
+    [list "stream_3_drop_$bit" 2 above $port_x]]
+}
+global_connect
+puts "regions: $repeaters buffers at stream turns"
+
+# Group sizes
+foreach group [$block getGroups] {
+  puts [format "region %-18s %5d cells" [$group getName] [llength [$group getInsts]]]
+}
+
+# A warp net whose cells span a slice from one channel to the other, within the
+# width of a channel, goes straight over it, where only M7 is open and no cell can
+# stand. A buffer on such a net would be legalized into the nearest channel and
+# draw the wire after it, so these nets are kept unbuffered. Other nets run in the
+# channels and keep their buffers.
+proc slice_crossing_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] > $::small_net || [$net getBTermCount] > 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set group [[$iterm getInst] getGroup]
+      if {$group eq "NULL" || ![string match bin_* [$group getName]]} {
+        set xs {}
+        break
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set low_x [tcl::mathfunc::min {*}$xs]
+    set high_x [tcl::mathfunc::max {*}$xs]
+    set low_y [tcl::mathfunc::min {*}$ys]
+    set high_y [tcl::mathfunc::max {*}$ys]
+    if {$high_x - $low_x > $::channel_x} {
+      continue
+    }
+    dict for {index origin} $::slice_origins {
+      lassign $origin x y
+      if {$low_y < $y && $high_y > $y + $::slice_side && $low_x < $x + $::slice_side && $high_x > $x} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Regions steer the global placement alone. Legalization treats them as fences,
+# and repair buffers belong to no group, so they are dropped before either.
+proc release_regions {} {
+  foreach group [$::block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
