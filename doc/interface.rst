@@ -10,36 +10,36 @@ Ports
 
 All ports except the scan ports are sampled or driven on the rising edge of the clock named in the table.
 
-=================  =====  =====  ========  ====================================================================
-Port               Dir    Width  Clock     Function
-=================  =====  =====  ========  ====================================================================
-``gclk``           in     1      --        main clock, 1.125 GHz
-``rst_n``          in     1      async     active-low reset of the gclk domain, slices included
-``cfg_clk``        in     1      --        register port clock, 250 MHz, asynchronous to ``gclk``
-``cfg_rst_n``      in     1      async     active-low reset of the cfg_clk domain
-``tile_valid``     in     8      gclk      lane i carries a quad in this cycle
-``tile_first``     in     8      gclk      the quad on lane i is the lane's first quad of a tile
-``tile_data``      in     2560   gclk      lane i is bits [320i+319:320i]
-``tile_credit``    out    8      gclk      each cycle high returns one quad credit of lane i
-``disp0_valid``    out    1      gclk      dispatch port 0 holds a warp
-``disp0_data``     out    400    gclk      the warp on port 0
-``disp0_ready``    in     1      gclk      the shader side takes the warp on port 0
-``disp1_valid``    out    1      gclk      dispatch port 1 holds a warp
-``disp1_data``     out    400    gclk      the warp on port 1
-``disp1_ready``    in     1      gclk      the shader side takes the warp on port 1
-``reg_req``        in     1      cfg_clk   register request
-``reg_we``         in     1      cfg_clk   the request is a write
-``reg_addr``       in     4      cfg_clk   register word address
-``reg_wdata``      in     32     cfg_clk   write data
-``reg_ack``        out    1      cfg_clk   the request is done
-``reg_rdata``      out    32     cfg_clk   read data, valid while ``reg_ack`` is high
-``pwr_off_req``    in     1      async     the power controller asks for VDD_MS off (1) or on (0)
-``pwr_off_ack``    out    1      async     slices clamped and safe to switch off (1), or running (0)
-``scan_en``        in     1      --        scan shift enable
-``test_mode``      in     1      --        test mode, static
-``scan_in``        in     88     --        scan chain inputs
-``scan_out``       out    88     --        scan chain outputs
-=================  =====  =====  ========  ====================================================================
+===============  ===  =====  =======  =========================================================
+Port             Dir  Width  Clock    Function
+===============  ===  =====  =======  =========================================================
+``gclk``         in   1      --       main clock, 1.125 GHz
+``rst_n``        in   1      async    active-low reset of the gclk domain, slices included
+``cfg_clk``      in   1      --       register port clock, 250 MHz, asynchronous to ``gclk``
+``cfg_rst_n``    in   1      async    active-low reset of the cfg_clk domain
+``tile_valid``   in   8      gclk     lane i carries a quad in this cycle
+``tile_first``   in   8      gclk     the quad on lane i is the lane's first quad of a tile
+``tile_data``    in   2560   gclk     lane i is bits [320i+319:320i]
+``tile_credit``  out  8      gclk     each cycle high returns one quad credit of lane i
+``disp0_valid``  out  1      gclk     dispatch port 0 holds a warp
+``disp0_data``   out  400    gclk     the warp on port 0
+``disp0_ready``  in   1      gclk     the shader side takes the warp on port 0
+``disp1_valid``  out  1      gclk     dispatch port 1 holds a warp
+``disp1_data``   out  400    gclk     the warp on port 1
+``disp1_ready``  in   1      gclk     the shader side takes the warp on port 1
+``reg_req``      in   1      cfg_clk  register request
+``reg_we``       in   1      cfg_clk  the request is a write
+``reg_addr``     in   4      cfg_clk  register word address
+``reg_wdata``    in   32     cfg_clk  write data
+``reg_ack``      out  1      cfg_clk  the request is done
+``reg_rdata``    out  32     cfg_clk  read data, valid while ``reg_ack`` is high
+``pwr_off_req``  in   1      async    the power controller asks for VDD_MS off (1) or on (0)
+``pwr_off_ack``  out  1      async    slices clamped and safe to switch off (1), or running (0)
+``scan_en``      in   1      --       scan shift enable
+``test_mode``    in   1      --       test mode, static
+``scan_in``      in   88     --       scan chain inputs
+``scan_out``     out  88     --       scan chain outputs
+===============  ===  =====  =======  =========================================================
 
 In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. ``scan_out`` then carries no defined value.
 
@@ -65,16 +65,16 @@ A quad gives 0 to 16 invocations. A quad whose samples are all empty gives none.
 
 Each invocation is a 50-bit record.
 
-=======  ===============  ==========================================================
-Bits     Field            Contents
-=======  ===============  ==========================================================
-19:0     ``prim_id``      primitive ID
-35:20    ``coverage``     bit s set for each sample s of the invocation
-45:36    ``quad_pos``     quad position in the tile, {row[4:0], column[4:0]}
-46       ``per_sample``   the invocation is a promoted sample
-48:47    ``tile_tag``     tile sequence number modulo 4
-49       ``valid``        the slot holds an invocation
-=======  ===============  ==========================================================
+=====  ==============  ==================================================
+Bits   Field           Contents
+=====  ==============  ==================================================
+19:0   ``prim_id``     primitive ID
+35:20  ``coverage``    bit s set for each sample s of the invocation
+45:36  ``quad_pos``    quad position in the tile, {row[4:0], column[4:0]}
+46     ``per_sample``  the invocation is a promoted sample
+48:47  ``tile_tag``    tile sequence number modulo 4
+49     ``valid``       the slot holds an invocation
+=====  ==============  ==================================================
 
 Warps
 -----
@@ -129,16 +129,16 @@ Register port
 
 A request is made by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``. The requester holds them until it sees ``reg_ack`` high, which the block raises for exactly one cycle, no earlier than the cycle after the request was first seen. A write takes effect at that edge, and ``reg_rdata`` is valid in the same cycle. The requester may present the next request in the cycle after ``reg_ack``. A request held high across ``reg_ack`` is taken as a new request. ``reg_ack`` stays low while ``cfg_rst_n`` is low, and requests made during that time are ignored.
 
-==========  ============  ======  ======  ==========================================================
-Address     Name          Bits    Access  Function
-==========  ============  ======  ======  ==========================================================
-0x0         DRAW_STATE    0       RW      ``PROMOTE_EDGES``: promote the samples of edge pixels
-0x0         DRAW_STATE    15:8    RW      ``WARP_TIMEOUT``: idle cycles before a partial warp closes, 0 never
-0x1         STATUS        0       RO      ``ORDER_ERROR``, sticky
-0x1         STATUS        1       RO      ``FRAMING_ERROR``, sticky
-0x1         STATUS        2       RO      ``SLICES_ON``: the slices are powered and running
-0x1         STATUS        31:16   RO      ``DROP_COUNT``: quads dropped while slices were not running, saturating
-==========  ============  ======  ======  ==========================================================
+=======  ==========  =====  ======  =======================================================================
+Address  Name        Bits   Access  Function
+=======  ==========  =====  ======  =======================================================================
+0x0      DRAW_STATE  0      RW      ``PROMOTE_EDGES``: promote the samples of edge pixels
+0x0      DRAW_STATE  15:8   RW      ``WARP_TIMEOUT``: idle cycles before a partial warp closes, 0 never
+0x1      STATUS      0      RO      ``ORDER_ERROR``, sticky
+0x1      STATUS      1      RO      ``FRAMING_ERROR``, sticky
+0x1      STATUS      2      RO      ``SLICES_ON``: the slices are powered and running
+0x1      STATUS      31:16  RO      ``DROP_COUNT``: quads dropped while slices were not running, saturating
+=======  ==========  =====  ======  =======================================================================
 
 Other bits of these registers read as 0 and ignore writes. Other addresses read as 0 and ignore writes. All fields reset to 0: ``DRAW_STATE`` by ``cfg_rst_n``, ``STATUS`` by ``rst_n``. ``STATUS`` is a copy of gclk-side state, at most 40 gclk cycles old when read.
 
@@ -175,17 +175,17 @@ With ``test_mode`` at 1, the clamps are open, the slice clock runs and the slice
 Where requests meet
 -------------------
 
-========================================================  ===============================================================
-Case                                                      Outcome
-========================================================  ===============================================================
-``DRAW_STATE`` written during a tile                      the running tiles keep their copy; the next new tile takes the word, as under Draw state
-Two writes to ``DRAW_STATE`` in quick succession          the last word reaches the gclk side; a tile may see the first
-Register read of ``STATUS`` as an error is set            the read returns the old or the new value
-Warps of several slices ready on one port                 round robin, order between slices free
-A drop and a slice's pop on one lane in one cycle         both credits are returned, one pulse a cycle
-A quad during each step of the on or off sequence         accepted only while running, otherwise dropped and credited
-A lane starting tile t+2 early                            ``ORDER_ERROR`` set, processing goes on
-``rst_n`` alone                                           gclk domain reset, credits re-granted, ``DRAW_STATE`` reloaded
-``cfg_rst_n`` alone                                       ``DRAW_STATE`` and its gclk copy return to 0, traffic goes on
-``pwr_off_req`` rising during the on sequence             back to the off state, ``pwr_off_ack`` stays 1
-========================================================  ===============================================================
+=================================================  ========================================================================================
+Case                                               Outcome
+=================================================  ========================================================================================
+``DRAW_STATE`` written during a tile               the running tiles keep their copy; the next new tile takes the word, as under Draw state
+Two writes to ``DRAW_STATE`` in quick succession   the last word reaches the gclk side; a tile may see the first
+Register read of ``STATUS`` as an error is set     the read returns the old or the new value
+Warps of several slices ready on one port          round robin, order between slices free
+A drop and a slice's pop on one lane in one cycle  both credits are returned, one pulse a cycle
+A quad during each step of the on or off sequence  accepted only while running, otherwise dropped and credited
+A lane starting tile t+2 early                     ``ORDER_ERROR`` set, processing goes on
+``rst_n`` alone                                    gclk domain reset, credits re-granted, ``DRAW_STATE`` reloaded
+``cfg_rst_n`` alone                                ``DRAW_STATE`` and its gclk copy return to 0, traffic goes on
+``pwr_off_req`` rising during the on sequence      back to the off state, ``pwr_off_ack`` stays 1
+=================================================  ========================================================================================

@@ -8,24 +8,24 @@ The target is ASAP7 at 1.125 GHz at the slow corner (SS, 0.63 V, 100 C), with ho
 Levels
 ------
 
-===========  ============  =========  =============================================
-Level        Module        Copies     Contents
-===========  ============  =========  =============================================
-slice        ``srs_slice``  8, one GDS  input FIFO, compare, merge, compactor, warp buffers
-top          ``srs_top``    1          edge registers, credits, tile sequencing, draw state, dispatch merge, register file, power sequencer, clamps
-===========  ============  =========  =============================================
+=====  =============  ==========  ============================================================================================================
+Level  Module         Copies      Contents
+=====  =============  ==========  ============================================================================================================
+slice  ``srs_slice``  8, one GDS  input FIFO, compare, merge, compactor, warp buffers
+top    ``srs_top``    1           edge registers, credits, tile sequencing, draw state, dispatch merge, register file, power sequencer, clamps
+=====  =============  ==========  ============================================================================================================
 
 The slices form the switched domain PD_MS on VDD_MS. Everything else is in PD_TOP on VDD. The slice has no per-instance parameter, so one hardened layout serves all eight copies.
 
 Clocks and resets
 -----------------
 
-=============  ========  ==========  ===============================================
-Clock          Period    Domain      Notes
-=============  ========  ==========  ===============================================
-``gclk``       0.8889 ns  top, slices  slices through one always-on clock gate
-``cfg_clk``    4.0 ns    top         register file, asynchronous to ``gclk``
-=============  ========  ==========  ===============================================
+===========  =========  ===========  =======================================
+Clock        Period     Domain       Notes
+===========  =========  ===========  =======================================
+``gclk``     0.8889 ns  top, slices  slices through one always-on clock gate
+``cfg_clk``  4.0 ns     top          register file, asynchronous to ``gclk``
+===========  =========  ===========  =======================================
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks, with 5% derates early and late on cells and nets.
 
@@ -40,16 +40,16 @@ Pipeline and the nine-cycle limit
 
 Cycle 0 is the cycle in which a quad stands on the ``tile_*`` pins. The limit ends when the quad's last invocation is written into a warp buffer, for a quad that finds its slice empty and a free warp buffer.
 
-=========  ======  ==========================================================================
-Cycle      Where   Stage
-=========  ======  ==========================================================================
-0          top     edge register at the pins, with position, tag, last flag and draw-state bit attached
-1          slice   written straight into the input FIFO across one cycle of channel wire
-2          slice   head of the FIFO, 120 pairwise 20-bit equalities and 16 empty flags, registered
-3          slice   edge pixels, promotion, leaders and coverage masks, 16 candidates registered
-4 to 3+k   slice   next-W select from the remaining-candidate mask, fill count update
-5 to 4+k   slice   crossbar of the selected records into the warp slots at the fill count
-=========  ======  ==========================================================================
+========  =====  ====================================================================================
+Cycle     Where  Stage
+========  =====  ====================================================================================
+0         top    edge register at the pins, with position, tag, last flag and draw-state bit attached
+1         slice  written straight into the input FIFO across one cycle of channel wire
+2         slice  head of the FIFO, 120 pairwise 20-bit equalities and 16 empty flags, registered
+3         slice  edge pixels, promotion, leaders and coverage masks, 16 candidates registered
+4 to 3+k  slice  next-W select from the remaining-candidate mask, fill count update
+5 to 4+k  slice  crossbar of the selected records into the warp slots at the fill count
+========  =====  ====================================================================================
 
 With W = ``COMPACT_WIDTH`` and n invocations, k = ceil(n/W) and the last write ends in cycle 4 + k. At W = 4 a sixteen-invocation quad ends in cycle 8, so every quad meets the limit of nine cycles (0 to 8). There is no spare cycle, so the FIFO is written straight from the slice's input pins and the compare stage reads the FIFO head.
 
@@ -62,25 +62,25 @@ Sizing
 
 ``COMPACT_WIDTH`` (W) sizes the select and the crossbar, and moves the slice's size more than anything else. The nine-cycle limit needs W of 4 or more. The first synthesis of the slice at the slow corner, with LVT cells and register names kept, gave:
 
-=====  ======  =========  ==============  ==================
-W      Cells   Registers  Area (um2)      Worst slack, ideal
-=====  ======  =========  ==============  ==================
-4      23,884  5,368      3,366           -12.7 ps
-5      23,450  5,401      3,431           -23.2 ps
-6      25,032  5,433      3,542           -27.1 ps
-=====  ======  =========  ==============  ==================
+=  ======  =========  ==========  ==================
+W  Cells   Registers  Area (um2)  Worst slack, ideal
+=  ======  =========  ==========  ==================
+4  23,884  5,368      3,366       -12.7 ps
+5  23,450  5,401      3,431       -23.2 ps
+6  25,032  5,433      3,542       -27.1 ps
+=  ======  =========  ==========  ==================
 
 W = 6 comes nearest the planned 26,000 cells and is the chosen width. A sixteen-invocation quad then takes three select cycles and ends in cycle 7, and quads of up to six invocations flow at one per cycle.
 
 The top synthesized to 28,103 cells (8,641 registers) against the planned 18,000. The difference is the warp path. Each slice's warp output is captured in a register next to its clamps (401 flops a slice), so that the ready path from a dispatch port never crosses a channel and a slice in one cycle. The count stays inside the locked size bar of 36,000 cells.
 
-========  ==================  =================  ================
-Level     Planned cells       Synthesized        Placed (run p1)
-========  ==================  =================  ================
-slice     26,000              25,032             27,540
-top       18,000              28,103             43,374
-block     226,000             228,359            263,694
-========  ==================  =================  ================
+=====  =============  ===========  ===============
+Level  Planned cells  Synthesized  Placed (run p1)
+=====  =============  ===========  ===============
+slice  26,000         25,032       27,540
+top    18,000         28,103       43,374
+block  226,000        228,359      263,694
+=====  =============  ===========  ===============
 
 The placed counts include repair and port buffers and the scan-enable trees, and leave out taps.
 
@@ -95,16 +95,16 @@ With the slice width w, channels c of at most 12 um and a spine of width s, the 
 
 which gives s = 29.71 um for w = 89.64 um and channel pitches of 99.468 um and 99.36 um (c = 11.988 and 11.88 um, on the placement grid).
 
-================================  =====================
-Figure                            Value
-================================  =====================
-slice                             89.64 x 89.64 um
-outline (bounding box)            406.512 x 316.44 um
-spine, both legs                  29.70 um
-notch corner                      (220.968, 143.100) um
-notch area against a quarter      32,162.2 / 32,159.2 um2 (+0.009%)
-widest channel                    11.988 um
-================================  =====================
+============================  =================================
+Figure                        Value
+============================  =================================
+slice                         89.64 x 89.64 um
+outline (bounding box)        406.512 x 316.44 um
+spine, both legs              29.70 um
+notch corner                  (220.968, 143.100) um
+notch area against a quarter  32,162.2 / 32,159.2 um2 (+0.009%)
+widest channel                11.988 um
+============================  =================================
 
 The die is the L itself. The tile lanes enter on the notch's inner edges, lanes 0 to 3 on the horizontal edge and lanes 4 to 7 on the vertical edge, ordered so that each lane faces its slice or the channel that leads to it. ``disp0_*`` leaves on the south edge under slices 0 and 1 and ``disp1_*`` under slices 2 and 3. The register port, power handshake, scan and test pins and ``cfg_clk`` sit on the north edge of the west arm. Every layer is blocked over the notch, because the global router does not follow the die polygon.
 
@@ -113,13 +113,13 @@ Slice port budgets
 
 A quad leaves the top's edge register at the clock edge and crosses up to about 250 um of channel wire to the slice's east pins. At about 0.6 ps per um for a buffered M4/M6 wire at the slow corner, plus the register's clock-to-output, that is at most 450 ps, which leaves the slice 415 ps for its FIFO write. Warp outputs and ``in_pop`` leave the slice from flops and cross a clamp gate and up to 150 um of wire to the top's capture and credit registers, so the slice gets an output budget of 500 ps. The same 450 ps applies to ``warp_ready`` and the control inputs.
 
-=====================================  =======  =======
-Slice ports                            Input    Output
-=====================================  =======  =======
-quad, ``warp_ready``, control          450 ps   --
-``in_pop``, warp, ``idle``, scan       --       500 ps
-shift mode, every port                 20%      20%
-=====================================  =======  =======
+================================  ======  ======
+Slice ports                       Input   Output
+================================  ======  ======
+quad, ``warp_ready``, control     450 ps  --
+``in_pop``, warp, ``idle``, scan  --      500 ps
+shift mode, every port            20%     20%
+================================  ======  ======
 
 Power
 -----
@@ -130,13 +130,13 @@ The IR limit of 3% at 1.25 times the peak power is 2.4% at the peak. It is share
 
 Bumps sit on a 50 um array over the outline. A site whose centre lies over a slice carries VDD_MS or VSS, any other VDD or VSS, alternating. The plan wanted lines of sites in the spine's two legs and in the south channel, with at least three sites on every slice. The spine's south leg (y from 113.4 to 143.1 um) and the south channel (y below 11.88 um) lie at least 101.5 um apart, so two pitches of 50 um cannot join them, and ``scripts/bump_map.tcl`` finds no origin that meets both. The chosen origin (6.0, 28.0) um puts a column in the spine's west leg and a row in its south leg, 14.6 um or more inside them.
 
-=========  =====
-Net        Sites
-=========  =====
-VDD        5
-VDD_MS     16
-VSS        21
-=========  =====
+======  =====
+Net     Sites
+======  =====
+VDD     5
+VDD_MS  16
+VSS     21
+======  =====
 
 Every slice keeps four sites, two of each of its nets. VDD has only five sites, so the top's VDD drop is the figure at risk.
 
