@@ -11,3 +11,10 @@ RUN_PNR = $(PNR_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # Settings of the layout tool's own, sourced by the layout steps that read PNR_SETTINGS.
 PNR_SETTINGS ?= tools/pnr_settings.tcl
+
+# Every tool that the build calls, found on the PATH.
+.PHONY: tools-present
+tools-present:
+	@for command in $(SYNTH_TOOL) $(PNR_TOOL) eqcheck poppy signoff openroad klayout verilator convert; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done

@@ -3,9 +3,9 @@ SLICE_EQ_DIR ?= $(SLICE_DIR)/eqcheck
 SLICE_EQ_NETLIST ?= $(SLICE_DIR)/placed.v
 SLICE_EQ_REFERENCE := $(SLICE_DIR)/eqcheck/reference/srs_slice.v
 
-.PHONY: slice-eqcheck
+.PHONY: slice-equiv
 
-slice-eqcheck: $(SLICE_EQ_DIR)/equivalent
+slice-equiv: $(SLICE_EQ_DIR)/equivalent
 
 # The scan chains exist only in the layout, so the reference has no scan outputs.
 $(SLICE_EQ_REFERENCE): $(SLICE_RTL)
