@@ -7,7 +7,7 @@ export PDK_ROOT ?= /opt/pdk
 include flow/stamps.mk
 include tools/tools.mk
 include flow/slice.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include flow/top.mk
 include tools/sim.mk
 include tests/clamp/clamp.mk
@@ -28,7 +28,7 @@ all: slice-abstract top-place
 # CI
 # The function checks of each level, the slice's flow through placement with its
 # equivalence check, the early sign-off of both levels and the floorplan targets.
-ci: ci-function-slice ci-function-top slice-eqcheck ci-early-slice ci-early-top ci-targets
+ci: tools-present ci-function-slice ci-function-top slice-equiv ci-early-slice ci-early-top ci-targets
 
 ci-function-%:
 	$(SIGNOFF) run signoff/srs_$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/$*_function
