@@ -19,7 +19,7 @@ First review
      - Over a slice the top has only M7, running north to south. Six lanes and a warp stream would cross x = 182 um through channels that hold about 1,750 M4 and M6 tracks, and the upper channels carried two lanes each.
      - high
      - Slices take their quad on the east edge. Slices 5 and 7 abut the spine, lanes 1 to 3 run down vertical channels, lanes 0, 4 and 6 take one horizontal channel each, and a channel was added at the south arm's east end.
-     - Wire count per channel from the placed top, and the global-route congestion map.
+     - Wire count per channel and the congestion map from the top's global route. The first placement still overflowed (6% of the die, run t4), because the warp logic spread into the vertical channels and each port's pins spanned two slices. With each bit's logic held under its pin, each port under one slice and the streams over the slices on M7, 2 tracks on 2 edges remain over the router's reserve and detailed routing is clean (run t7).
    * - R2
      - A quad sent just before the off request is seen reaches a FIFO after the drain check and is destroyed by the slice reset. Its credit never returns, and nine such events stall the lane.
      - high

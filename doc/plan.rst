@@ -93,20 +93,20 @@ With the slice width w, channels c of at most 12 um and a spine of width s, the 
 
   (2w + 3c - s) (2w + 2c - s) = W H / 4
 
-which gives s = 29.71 um for w = 89.64 um and channel pitches of 99.468 um and 99.36 um (c = 11.988 and 11.88 um, on the placement grid).
+which gives s = 29.64 um for w = 89.64 um. The slice origins sit on the routing grid of their pin layers (0.144 um across, 0.192 um up), because the detailed router found no access to a slice's pins off that grid. The channels then come out at 11.880 um between columns and 11.928 um between rows.
 
 ============================  =================================
 Figure                        Value
 ============================  =================================
 slice                         89.64 x 89.64 um
-outline (bounding box)        406.512 x 316.44 um
-spine, both legs              29.70 um
-notch corner                  (220.968, 143.100) um
-notch area against a quarter  32,162.2 / 32,159.2 um2 (+0.009%)
-widest channel                11.988 um
+outline (bounding box)        406.188 x 316.44 um
+spine, legs                   29.592 and 29.700 um
+notch corner                  (220.752, 143.172) um
+notch area against a quarter  32,130.1 / 32,133.5 um2 (-0.011%)
+widest channel                11.928 um
 ============================  =================================
 
-The die is the L itself. The tile lanes enter on the notch's inner edges, lanes 0 to 3 on the horizontal edge and lanes 4 to 7 on the vertical edge, ordered so that each lane faces its slice or the channel that leads to it. ``disp0_*`` leaves on the south edge under slices 0 and 1 and ``disp1_*`` under slices 2 and 3. The register port, power handshake, scan and test pins and ``cfg_clk`` sit on the north edge of the west arm. Every layer is blocked over the notch, because the global router does not follow the die polygon.
+The die is the L itself. The tile lanes enter on the notch's inner edges, lanes 0 to 3 on the horizontal edge and lanes 4 to 7 on the vertical edge, ordered so that each lane faces its slice or the channel that leads to it. ``disp0_*`` leaves on the south edge under slice 0 and ``disp1_*`` under slice 2, each data pin under the warp pin of the same bit. The first plan put each port under two slices, which made the south channel between them carry about 600 wires against 480 usable tracks (run t4). The register port, power handshake, scan and test pins and ``cfg_clk`` sit on the north edge of the west arm. Every layer is blocked over the notch, because the global router does not follow the die polygon.
 
 Slice port budgets
 ------------------
