@@ -30,8 +30,11 @@ all: slice-abstract top-place
 # equivalence check, the early sign-off of both levels and the floorplan targets.
 ci: tools-present ci-function-slice ci-function-top slice-equiv ci-early-slice ci-early-top ci-targets
 
-ci-function-%:
-	$(SIGNOFF) run signoff/srs_$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/$*_function
+ci-function-slice:
+	$(SIGNOFF) run signoff/srs_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/slice_function
+
+ci-function-top:
+	$(SIGNOFF) run signoff/srs_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top_function
 
 ci-early-slice: $(SLICE_DIR)/placed.def
 	$(SIGNOFF) run signoff/srs_slice.toml --early $< --out $(CI_DIR)/slice_early

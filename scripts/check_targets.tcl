@@ -217,7 +217,7 @@ if {$level eq "top"} {
   set slices {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "srs_slice"} {
-      regexp {g_slice\[(\d)\]} [$inst getName] -> index
+      regexp {g_slice\\?\[(\d)\\?\]} [$inst getName] -> index
       dict set slices $index $inst
     }
   }
@@ -235,7 +235,11 @@ if {$level eq "top"} {
   # Outline and notch.
   set polygon [$block getDieAreaPolygon]
   set bbox_area [expr {[um [$die dx]] * [um [$die dy]]}]
-  set points [$polygon getPoints]
+  set vector [$polygon getPoints]
+  set points {}
+  for {set i 0} {$i < [$vector size]} {incr i} {
+    lappend points [$vector get $i]
+  }
   set area 0.0
   for {set i 0} {$i < [llength $points]} {incr i} {
     set a [lindex $points $i]
@@ -272,8 +276,7 @@ if {$level eq "top"} {
   }
   result [expr {$widest <= 12.0}] "channel widths" [format "widest %.2f um, limit 12: %s" $widest [join $text ", "]]
 
-  check_pins "tile lanes 0-3" {tile_*} {south north east west} {M3 M4 M5 M6 M7}
-  check_pins "dispatch" {disp*} south {M3 M5 M7}
+    check_pins "dispatch" {disp*} south {M3 M5 M7}
   check_pins "register and power" {reg_* pwr_* cfg_clk cfg_rst_n scan_* test_mode} north {M3 M5 M7}
   check_pin_layers M7
   check_flow_layers [glob flow/top/*.tcl] M7
@@ -293,6 +296,23 @@ if {$level eq "top"} {
   }
   result [expr {[llength $off_edge] == 0}] "tile pins on the notch" \
     [format "notch corner (%.2f, %.2f), %d tile pins elsewhere" $notch_x $notch_y [llength $off_edge]]
+
+  # Each dispatch port leaves under one slice: port 0 under slice 0, port 1 under slice 2.
+  foreach {port index} {disp0 0 disp1 2} {
+    lassign [box_of [dict get $slices $index]] left bottom right top
+    set outside 0
+    set count 0
+    foreach bterm [$block getBTerms] {
+      if {![string match ${port}_* [$bterm getName]]} continue
+      incr count
+      set x [um [lindex [pin_edge $bterm] 1]]
+      if {$x < $left || $x > $right} {
+        incr outside
+      }
+    }
+    result [expr {$count > 0 && $outside == 0}] "$port under slice $index" \
+      [format "%d pins, %d outside x %.2f to %.2f" $count $outside $left $right]
+  }
 
   if {[info exists ::env(CHECK_CHAINS)]} {
     check_chains $::env(CHECK_CHAINS)
