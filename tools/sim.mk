@@ -25,3 +25,10 @@ reset-x-sim:
 	mkdir -p $(RESET_X_DIR)
 	$(call sim_bench,srs_reset_x_tb,$(RESET_X_DIR)/reset_x.log,$(RESET_X_FILES)) || { tail -n 30 $(RESET_X_DIR)/reset_x.log; exit 1; }
 	grep '^RESET-X PASS$$' $(RESET_X_DIR)/reset_x.log
+
+.PHONY: latency-sim
+
+latency-sim:
+	mkdir -p $(LATENCY_DIR)
+	$(call sim_bench,srs_latency_tb,$(LATENCY_DIR)/latency.log,$(LATENCY_FILES)) || { tail -n 30 $(LATENCY_DIR)/latency.log; exit 1; }
+	grep '^LATENCY PASS' $(LATENCY_DIR)/latency.log
