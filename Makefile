@@ -12,6 +12,7 @@ include flow/top.mk
 include tools/sim.mk
 include tests/clamp/clamp.mk
 include tests/reset_x/reset_x.mk
+include tests/latency/latency.mk
 
 SIGNOFF ?= signoff
 CI_DIR := build/ci
@@ -27,8 +28,10 @@ all: slice-abstract top-place
 
 # CI
 # The function checks of each level, the slice's flow through placement with its
-# equivalence check, the early sign-off of both levels and the floorplan targets.
-ci: tools-present ci-function-slice ci-function-top slice-equiv ci-early-slice ci-early-top ci-targets
+# equivalence check, the early sign-off of both levels, the floorplan targets and the
+# project's own four-state benches.
+ci: tools-present ci-function-slice ci-function-top slice-equiv ci-early-slice ci-early-top ci-targets \
+  clamp-sim reset-x-sim latency-sim
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/srs_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/slice_function

@@ -49,7 +49,7 @@ First review
      - The nine-cycle limit counted to the first invocation, so a 13-invocation quad took ten cycles.
      - medium
      - The limit ends at the last invocation. The pipeline was re-cut so the last write ends in cycle 4 + ceil(n/W), which needs W of 4 or more.
-     - Testbench run ``sixteen`` (bound at the port). The latency script at the warp buffer is open.
+     - Testbench run ``sixteen`` (bound at the port), and the latency bench at the warp buffer (``make latency-sim``): the last write of a sixteen-invocation quad ends in cycle 7 on every lane, 8 cycles in all at W = 6.
    * - R8
      - One credit per beat of eight quads lets one heavy lane hold back all eight slices.
      - medium

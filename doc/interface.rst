@@ -113,7 +113,7 @@ Each lane has nine credits. The tile buffer sends a quad on a lane only when it 
 
 The tile buffer's credit counters start at zero at ``rst_n``. The block sends no credit pulse during reset or in the first 16 gclk cycles after the rising edge of ``rst_n``, then returns nine credits on each lane, one per cycle. The tile buffer must be out of reset 16 cycles after the rising edge of ``rst_n``.
 
-A slice takes one quad per cycle while its quads give four invocations or fewer and its dispatch port takes its warps. A quad with n invocations occupies its slice's compactor for ceil(n/4) cycles.
+A slice takes one quad per cycle while its quads give six invocations or fewer and its dispatch port takes its warps. A quad with n invocations occupies its slice's compactor for ceil(n/6) cycles.
 
 The last invocation of a quad is written into a warp buffer at most 9 cycles after the quad stood on the ``tile_*`` pins, counting the cycle in which it stood there as the first, when the quad finds its slice empty and a free warp buffer. When the port is also free, the warp that holds this invocation is on the dispatch port at most 14 cycles after the quad stood on the pins.
 

@@ -1,6 +1,11 @@
 include = "signoff/srs_slice.limits.toml"
 design = "designs/srs_slice.json"
 
+# The stream whose activity gives power and IR: the edge-heavy peak by default, and
+# the two-invocation stream with -D stream=test=two_inv.
+[vars]
+stream = "test=workload"
+
 [files]
 synth = "build/srs_slice/synth.v"
 def = "build/srs_slice/final.def"
@@ -37,3 +42,6 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 20]
 output_pct = [0, 20]
+
+[power]
+workload = "$stream"
