@@ -11,6 +11,7 @@ s2   slice  placement, W = 4         +16.9                0         +17.5       
 s3   slice  placement, W = 6         +28.0                0         --          --                    --   4,151                slice_placement.rst
 s4   slice  routed, whole sign-off   +89.8                0         +12.0 (FF)  0                     0    4,305                slice_signoff.rst
 s5   slice  SIGNOFF PASS, recorded   +89.8                0         +12.0 (FF)  0                     0    4,305                slice_signoff.rst
+s6   slice  power and IR, two_inv    --                   --        --          --                    --   4,305                slice_signoff.rst
 t1   top    placement, first         -320                 -23,900   --          --                    --   --                   top_placement.rst
 t2   top    placement, units guided  -246                 -6,900    --          --                    --   --                   top_placement.rst
 t3   top    placement, LVT           -241                 -9,200    --          --                    --   --                   top_placement.rst

@@ -30,4 +30,13 @@ power at the workload (TT)         14.35 mW
 IR drop                            0.148% (limit 0.4%)
 =================================  ===================
 
-The drop grows with power, so this grid reaches 0.4% near 39 mW, 2.7 times the workload's power. The two-invocation stream's power has not been measured at this level.
+The two-invocation stream (run s6, ``--only power,ir -D stream=test=two_inv``) draws more than the edge-heavy workload, as review item R13 expected, and sets the slice's IR figure:
+
+===================  ==========  ========
+Stream               Power (TT)  IR drop
+===================  ==========  ========
+edge-heavy (s5)      14.35 mW    0.148%
+two-invocation (s6)  15.80 mW    0.151%
+===================  ==========  ========
+
+The drop grows with power, so this grid reaches 0.4% near 39 mW, about 2.5 times the higher stream's power.
