@@ -15,12 +15,14 @@ TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(foreach corner,slow typical fast,$(TOP_SLI
 # SOURCES OF EACH STAGE
 STAMP_FILES_top_synth = $(TOP_RTL) rtl/srs_slice.sv $(TOP_COMMON) tools/synth.tcl
 STAMP_FILES_top_floorplan = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/floorplan.tcl flow/top/outline.tcl \
-  flow/top/macros.tcl flow/top/pins.tcl flow/top/power_grid.tcl
+  flow/top/macros.tcl flow/top/pins.tcl flow/top/power_grid.tcl flow/top/scan_swap.tcl
 STAMP_FILES_top_place = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/placement.tcl flow/top/outline.tcl \
-  flow/top/regions.tcl flow/top/units.tcl
-STAMP_FILES_top_cts = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/cts.tcl
+  flow/top/regions.tcl flow/top/units.tcl flow/top/scan_stitch.tcl flow/top/scan_check.tcl
+STAMP_FILES_top_cts = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/cts.tcl flow/top/scan_check.tcl
 STAMP_FILES_top_global_route = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/global_route.tcl
 STAMP_FILES_top_route = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/detailed_route.tcl
+STAMP_FILES_top_final = $(TOP_COMMON) flow/top/final.tcl
+STAMP_FILES_top_gds = flow/top/gds.py
 STAMP_FILES_top_channels = $(TOP_COMMON) flow/top/channels.tcl flow/top/outline.tcl
 STAMP_FILES_top_congestion = $(TOP_COMMON) flow/top/congestion_map.tcl
 
@@ -33,7 +35,7 @@ TOP_DONT_TOUCH := *u_clamp* *u_slice_clock_gate*
 TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) SLICE_DIR=$(TOP_SLICE_DIR) TOP_DONT_TOUCH="$(TOP_DONT_TOUCH)" \
   PNR_SETTINGS=$(PNR_SETTINGS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-channels
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-channels
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -41,6 +43,7 @@ top-place: $(TOP_DIR)/placed.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/routed.odb
+top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.v
 top-channels: $(TOP_DIR)/channels.rpt $(TOP_DIR)/congestion.png
 
 $(TOP_DIR)/%: FLOW_THREADS = $(TOP_THREADS)
@@ -73,6 +76,23 @@ $(TOP_DIR)/global_route.odb $(TOP_DIR)/global_route.def &: $(TOP_DIR)/cts.odb $(
 
 $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.def &: $(TOP_DIR)/global_route.odb $(call stamp,top_route)
 	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/detailed_route.tcl > $(TOP_DIR)/detailed_route.log 2>&1
+
+# FILL, NETLIST AND PARASITICS
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: \
+    $(TOP_DIR)/routed.odb $(call stamp,top_final)
+	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/final.tcl > $(TOP_DIR)/final.log 2>&1
+
+# GDS
+# The kit's cells of both flavours are merged by name, and the slice's own GDS
+# fills its abstract.
+TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_SLICE_LEF)
+TOP_GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_SLICE_DIR)/final.gds $(call stamp,top_gds)
+	klayout -zz -r flow/top/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd slice_gds=$(TOP_SLICE_DIR)/final.gds \
+	  -rd def_file=$< -rd out=$@ > $(TOP_DIR)/gds.log 2>&1
 
 # CHANNEL WIRES AND CONGESTION
 # Both read the final placement and its global routes.

@@ -62,6 +62,7 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 read_sdc $sdc
 detailed_placement
 check_placement -verbose
+source flow/top/scan_check.tcl
 
 # REPORTS
 report_corner_timing cts

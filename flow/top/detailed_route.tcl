@@ -12,12 +12,89 @@ apply_tool_settings
 # DETAILED ROUTE
 # Signals stay on M2 to M7, as on the global routes. M8 and M9 carry the supplies.
 detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-write_db $top_dir/routed.odb
-write_def $top_dir/routed.def
 
 # TIMING ON THE EXTRACTED WIRES
 # The extraction is written as SPEF and read back, so the timer sees the routed
 # wires at both corners.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $top_dir/routed.spef
+read_spef $top_dir/routed.spef
+report_corner_timing routed_before_hold
+
+# HOLD REPAIR ON THE ROUTES
+# The routes leave a few lane inputs short of hold at the fast corner, beyond the
+# margin that the tree step gives them. Delay cells go in on the extracted wires,
+# and every net whose pins changed or whose cells moved loses its wires and is
+# routed again.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc inst_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# The nets over the slices were kept unbuffered for placement alone. Hold is then
+# repaired in both modes: the shift mode's scan inputs reach the slices' scan pins
+# with no delay at all. A repair that runs out of buffers leaves its misses for
+# the reports.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set pins_before [net_pins]
+set places_before [inst_places]
+global_route -start_incremental
+foreach mode_sdc [list $sdc constraints/srs_top_shift.sdc] {
+  read_sdc $mode_sdc
+  if {[catch {repair_timing -hold -hold_margin 4 -max_buffer_percent 2} message]} {
+    puts "hold repair: $message"
+  }
+}
+read_sdc $sdc
+detailed_placement
+check_placement -verbose
+
+set touched {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+dict for {name place} [inst_places] {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "hold repair: [llength $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+write_db $top_dir/routed.odb
+write_def $top_dir/routed.def
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $top_dir/routed.spef
 read_spef $top_dir/routed.spef

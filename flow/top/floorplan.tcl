@@ -23,6 +23,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "flavour: $swapped RVT cells swapped for LVT"
 
+# SCAN FLOPS
+source flow/top/scan_swap.tcl
+
 # OUTLINE
 # The die is the L itself, so the notch holds no rows and its edges take pins.
 source flow/top/outline.tcl

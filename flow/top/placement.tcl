@@ -26,6 +26,38 @@ source flow/top/regions.tcl
 # Nets are weighted by slack, but the netlist stays as it is: buffers added here
 # would belong to no group and be pushed out of the channels.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
+
+# SCAN CHAINS
+# The chains are stitched on this placement, so their wires count for nothing in it.
+source flow/top/scan_stitch.tcl
+
+# Inputs that still meet logic with no buffer between: the scan inputs, which the
+# port buffering passes over while they are held constant, and the top's own chain
+# inputs, joined only now. The kept cells are let go for this alone, since
+# test_mode reaches the slice clock gate and the clamps.
+unset_dont_touch [get_cells -hierarchical $::env(TOP_DONT_TOUCH)]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {gclk cfg_clk}} {
+    continue
+  }
+  set loads {}
+  set direct 0
+  foreach iterm [$net getITerms] {
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name port_buffer -net_name port_buffer
+    incr port_buffers
+  }
+}
+keep_instantiated_cells
+puts "placement: $port_buffers input ports buffered after the stitch"
 report_stage_timing global_place $top_dir
 set crossing_nets [slice_crossing_nets]
 foreach net $crossing_nets {
@@ -42,6 +74,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+source flow/top/scan_check.tcl
 report_stage_timing placed $top_dir
 
 # REPORTS

@@ -13,18 +13,97 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_connect -grid top -layers {M1 M2}
 
+# M7 STRAPS
+# VDD and VSS drop to the rows in the vertical channels, the spine and the east
+# channel only. Every strap that crosses the horizontal channels puts a via stack
+# on each rail there, and the router then lacks tracks across it: straps every
+# 10.8 um left 1,569 tracks for 1,877 nets across slice 1's column. The default
+# cut spacing of V6 breaks the deck's rule, so every connection through M7 gets a
+# cut pitch.
+source flow/top/outline.tcl
+set m7_width 0.544
+set channel_centre [expr {$slice_side + $channel_x / 2.0}]
+add_pdn_stripe -grid top -layer M7 -nets VDD -width $m7_width -pitch $pitch_x -offset [expr {$channel_centre - 1.2}]
+add_pdn_stripe -grid top -layer M7 -nets VSS -width $m7_width -pitch $pitch_x -offset [expr {$channel_centre + 1.2}]
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+
 # BUMP STRAPS
-# The three supplies take turns at a third of the 50 um bump pitch. The rails are
-# not yet joined to them, nor the slices' pins.
+# Bump sites lie on a 50 um array from (6.0, 28.0) and take VDD, VDD_MS or VSS in a
+# checkerboard, so no single strap can pass through a whole line of them. Each line
+# of sites gets all three supplies instead, within 7 um of it, and each bump lands
+# where the M8 and M9 straps of its net cross. Closer straps are dropped by the grid
+# generator without a message. The first column (x = 6) has no VDD site and the last
+# (x = 406) no VDD_MS site, so the strap that would leave the die there is the one
+# not needed.
 set bump_pitch 50.0
+set bump_x 6.0
+set bump_y 28.0
 set strap_width 1.6
-set offset [expr {$bump_pitch / 6.0}]
-foreach net {VDD VDD_MS VSS} {
-  add_pdn_stripe -grid top -layer M8 -nets $net -width $strap_width -pitch $bump_pitch -offset $offset
-  add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch $bump_pitch -offset $offset
-  set offset [expr {$offset + $bump_pitch / 3.0}]
+set strap_shift {VDD -7.0 VSS -2.0 VDD_MS 3.0}
+dict for {net shift} $strap_shift {
+  add_pdn_stripe -grid top -layer M8 -nets $net -width $strap_width -pitch $bump_pitch \
+    -offset [expr {$bump_y + $shift}]
+  add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
+    -offset [expr {$bump_x + $shift}]
 }
+add_pdn_connect -grid top -layers {M7 M8}
 # The default cut spacing between M8 and M9 breaks the deck's rule.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# SLICE PINS
+# The slices' VDD_MS and VSS pins run across them on M6. M7 straps over each slice
+# alone join them to the bump straps.
+define_pdn_grid -macro -name slices -cells srs_slice -voltage_domains CORE -grid_over_boundary
+set offset 1.8
+foreach net {VDD_MS VSS} {
+  add_pdn_stripe -grid slices -layer M7 -nets $net -width 0.544 -pitch 7.2 -offset $offset
+  set offset [expr {$offset + 3.6}]
+}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
+
 pdngen
+
+# EDGE STACKS
+# The via stacks from the rails to M7 on the last rails under the notch put their
+# pads too close to the notch's blockage for the router's checker. They are taken
+# out, and those rails are fed by the stacks further west. The rails along the die's
+# south and north edges have no other stacks, so theirs stay. The M7 straps are cut
+# back to the die, since their ends cover the pads of the edge rails.
+set edge_margin [ord::microns_to_dbu 0.8]
+set notch_left [ord::microns_to_dbu [expr {$notch_x - $notch_row_gap_x}]]
+set notch_bottom [ord::microns_to_dbu $notch_y]
+set die_top [ord::microns_to_dbu $die_height]
+set stack_layers {M3 M4 M5 M6}
+set removed 0
+set clipped 0
+foreach net {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[lindex $layers 0] in $stack_layers || [lindex $layers end] in $stack_layers} {
+        if {$x > $notch_left && $y > $notch_bottom - $edge_margin && $y < $notch_bottom} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      } elseif {$layers eq "M7" && ([$box yMin] < 0 || [$box yMax] > $die_top)} {
+        set layer [$box getTechLayer]
+        set corners [list [$box xMin] [expr {max([$box yMin], 0)}] [$box xMax] [expr {min([$box yMax], $die_top)}]]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer {*}$corners STRIPE
+        incr clipped
+      }
+    }
+  }
+}
+puts "power grid: $removed stack shapes taken off the notch edge, $clipped M7 straps cut back"

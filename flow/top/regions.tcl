@@ -302,7 +302,7 @@ proc insert_turns {flop turns} {
     foreach turn $turns {
       lassign $turn name slice side x
       set repeater [odb::dbInst_create $::block $::repeater_master $name]
-      set far_net [odb::dbNet_create $::block $name]
+      set far_net [odb::dbNet_create $::block ${name}_net]
       foreach load $far_loads {
         $load disconnect
         $load connect $far_net

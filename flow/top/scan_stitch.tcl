@@ -1,0 +1,134 @@
+set block [ord::get_db_block]
+
+# CHAINS OF THE TOP
+# The slices hold chains 0 to 79. The top has eight ports left, so its flops make
+# chains of over 1,100, well beyond the 700 that the plan asks for.
+set gclk_chains {80 81 82 83 84 85 86}
+set cfg_chains {87}
+set chain_limit 1300
+
+# CLOCK OF EACH FLOP
+# Followed from the clock port through buffers and inverters. A flop that no clock
+# port reaches stops the stitch.
+proc clocked_flops {port} {
+  set flops {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend flops $inst
+        }
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+set domains [dict create gclk [clocked_flops gclk] cfg_clk [clocked_flops cfg_clk]]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set clocked [expr {[llength [dict get $domains gclk]] + [llength [dict get $domains cfg_clk]]}]
+if {$clocked != $scan_flops} {
+  error "scan stitch: $clocked of $scan_flops scan flops are found on gclk or cfg_clk"
+}
+
+# Net on a pin, made if the pin has none.
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The top's scan outputs come tied low from synthesis: the tie cell goes, and the
+# port joins the last QN.
+proc join_output_port {name net} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set tie [$bterm getNet]
+  if {$tie ne "NULL"} {
+    $bterm disconnect
+    if {[llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+      odb::dbNet_destroy $tie
+    }
+  }
+  $bterm connect $net
+}
+
+# A synchroniser's first stage may go anywhere but last: at the chain's end it
+# would face the scan output without a second stage.
+proc first_stage {inst} {
+  string match {*sync.stage\[0\]*} [$inst getName]
+}
+
+# STITCH
+# Each clock's flops are cut into strips from west to east, one a chain. A chain
+# crosses its strip in bands of four rows, west to east and back, from south to
+# north. Ordered by height alone, it zigzagged across the strip at every step and
+# the horizontal channels overflowed. The scan flops' only output is QN, so every
+# stage inverts.
+set band [ord::microns_to_dbu [expr {4 * $row_height}]]
+set lengths {}
+foreach {clock chains} [list gclk $gclk_chains cfg_clk $cfg_chains] {
+  set flops {}
+  foreach inst [dict get $domains $clock] {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set chain_length [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
+  if {$chain_length > $chain_limit} {
+    error "scan stitch: [llength $flops] flops on $clock need chains of $chain_length, over $chain_limit"
+  }
+
+  set first 0
+  foreach chain $chains {
+    set members [lrange $flops $first [expr {$first + $chain_length - 1}]]
+    incr first $chain_length
+    set banded {}
+    foreach member $members {
+      lassign $member inst x y
+      set row [expr {$y / $band}]
+      lappend banded [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+    }
+    set order [lsort -integer -index 2 [lsort -integer -index 1 $banded]]
+    if {[first_stage [lindex $order end 0]]} {
+      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+
+    set scan_input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_input connect $previous
+    }
+    foreach member $order {
+      set inst [lindex $member 0]
+      [$inst findITerm SI] connect $previous
+      set previous [pin_net $inst QN]
+    }
+    join_output_port "scan_out\[$chain\]" $previous
+    lappend lengths "$chain $clock [llength $order]"
+  }
+}
+puts "scan stitch: $scan_flops flops in chains [join $lengths {, }]"
