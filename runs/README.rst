@@ -19,6 +19,8 @@ t4   top    placement, repair        +64.0                0         -16.8       
 t5   top    placement, bins by pin   +81.2                0         --          2 tracks, 2 edges     --   --                   top_route.rst
 t6   top    clock tree               +1.8                 0         +11.4 (FF)  --                    --   --                   top_route.rst
 t7   top    routed                   +28.1                0         +6.5 (FF)   2 tracks, 2 edges     0    5,480                top_route.rst
+t8   top    scan, grid, fill, GDS    +25.3                0         +9.7 (FF)   1,518 tracks          1    --                   top_signoff.rst
+t9   top    whole sign-off, partial  --                   --        --          --                    --   --                   top_signoff.rst
 b1   block  testbench, 12 runs       --                   --        --          --                    --   --                   bench.rst
 c1   block  clamp simulation         --                   --        --          --                    --   --                   bench.rst
 ===  =====  =======================  ===================  ========  ==========  ====================  ===  ===================  ===================
