@@ -187,7 +187,7 @@ module srs_tb;
       finish_run(1'b0);
     end
 
-  // HELPERS
+  // COMMON TASKS
 
   task automatic cycles(int count);
     repeat (count) @(negedge gclk);
