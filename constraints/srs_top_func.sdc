@@ -51,17 +51,17 @@ set_output_delay {*}$cfg_ref -max 1800 $register_outputs
 set_output_delay {*}$cfg_ref -min 0 $register_outputs
 
 # SCAN OUTPUTS
-# Chains 0 to 86 shift on gclk and chain 87 on cfg_clk.
+# Chains 0 to 94 shift on gclk and chain 95 on cfg_clk.
 set gclk_chains {}
-for {set chain 0} {$chain < 87} {incr chain} {
+for {set chain 0} {$chain < 95} {incr chain} {
   lappend gclk_chains $chain
 }
 # They carry no defined value in this mode and keep the shift mode's 20% budget.
 set gclk_scan_outputs [get_ports [lmap chain $gclk_chains {format {scan_out[%d]} $chain}]]
 set_output_delay {*}$gclk_ref -max [expr {0.2 * $gclk_period}] $gclk_scan_outputs
 set_output_delay {*}$gclk_ref -min 0 $gclk_scan_outputs
-set_output_delay {*}$cfg_ref -max [expr {0.2 * $cfg_period}] [get_ports {scan_out[87]}]
-set_output_delay {*}$cfg_ref -min 0 [get_ports {scan_out[87]}]
+set_output_delay {*}$cfg_ref -max [expr {0.2 * $cfg_period}] [get_ports {scan_out[95]}]
+set_output_delay {*}$cfg_ref -min 0 [get_ports {scan_out[95]}]
 
 
 # ASYNCHRONOUS PORTS

@@ -28,7 +28,7 @@ set port_budget [expr {0.2 * $shift_period}]
 
 # GCLK PORTS
 set gclk_chains {}
-for {set chain 0} {$chain < 87} {incr chain} {
+for {set chain 0} {$chain < 95} {incr chain} {
   lappend gclk_chains $chain
 }
 set gclk_inputs [get_ports [concat \
@@ -43,8 +43,8 @@ set_output_delay {*}$gclk_ref -max $port_budget $gclk_outputs
 set_output_delay {*}$gclk_ref -min 0 $gclk_outputs
 
 # CFG_CLK PORTS
-set cfg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[87]}]
-set cfg_outputs [get_ports {reg_ack reg_rdata[*] scan_out[87]}]
+set cfg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[95]}]
+set cfg_outputs [get_ports {reg_ack reg_rdata[*] scan_out[95]}]
 set_input_delay {*}$cfg_ref -max $port_budget $cfg_inputs
 set_input_delay {*}$cfg_ref -min 0 $cfg_inputs
 set_output_delay {*}$cfg_ref -max $port_budget $cfg_outputs

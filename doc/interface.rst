@@ -37,8 +37,8 @@ Port             Dir  Width  Clock    Function
 ``pwr_off_ack``  out  1      async    slices clamped and safe to switch off (1), or running (0)
 ``scan_en``      in   1      --       scan shift enable
 ``test_mode``    in   1      --       test mode, static
-``scan_in``      in   88     --       scan chain inputs
-``scan_out``     out  88     --       scan chain outputs
+``scan_in``      in   96     --       scan chain inputs
+``scan_out``     out  96     --       scan chain outputs
 ===============  ===  =====  =======  =========================================================
 
 In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. ``scan_out`` then carries no defined value.
@@ -171,6 +171,8 @@ Test mode
 ---------
 
 With ``test_mode`` at 1, the clamps are open, the slice clock runs and the slice reset is released, whatever the power sequencer's state. ``scan_en`` at 1 shifts every chain by one bit a clock. Chains of the gclk domain, slices included, shift on ``gclk``, and the chain of the cfg_clk domain on ``cfg_clk``.
+
+Chains 10i to 10i+9 belong to slice i and pass through its clamps. Chains 80 to 94 hold the top's gclk flops, and chain 95 its cfg_clk flops. No chain is longer than 700 flops.
 
 Where requests meet
 -------------------

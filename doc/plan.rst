@@ -143,7 +143,7 @@ Every slice keeps four sites, two of each of its nets. VDD has only five sites, 
 Scan
 ----
 
-Every flop is a scan flop but those of the reset synchronisers. Plain flops are swapped for their scan twins after the floorplan and chained by location after a first placement. The slice has ten chains (5,433 flops, 544 at most in one chain) and the top eight of its own: seven on ``gclk`` and one on ``cfg_clk``. The scan ports were fixed before the first synthesis, when the top was planned at 18,000 cells. Its 8,552 gclk flops now give 1,222 to a chain, over the limit of 700, and thirteen or more top chains need more scan ports (open). Chains 10i to 10i+9 of the top's ports belong to slice i and pass through its clamps, and chains 80 to 87 are the top's.
+Every flop is a scan flop but those of the reset synchronisers. Plain flops are swapped for their scan twins after the floorplan and chained by location after a first placement. The slice has ten chains (5,433 flops, 544 at most in one chain). The scan ports were fixed at 88 before the first synthesis, when the top was planned at 18,000 cells, and its 8,552 gclk flops then gave 1,222 to each of seven chains, over the limit of 700. The top now has 96 scan ports. Chains 10i to 10i+9 belong to slice i and pass through its clamps, chains 80 to 94 take the top's gclk flops (571 at most) and chain 95 its cfg_clk flops.
 
 Rules settled in the second review
 ----------------------------------

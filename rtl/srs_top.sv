@@ -24,8 +24,8 @@ module srs_top (
   output logic          pwr_off_ack,
   input  logic          scan_en,
   input  logic          test_mode,
-  input  logic [87:0]   scan_in,
-  output logic [87:0]   scan_out
+  input  logic [95:0]   scan_in,
+  output logic [95:0]   scan_out
 );
 
   localparam int CLAMP_WIDTH = 413;
@@ -286,8 +286,8 @@ module srs_top (
 
   // The top's own chains are stitched in the layout.
   logic unused_scan;
-  assign unused_scan = ^scan_in[87:80];
-  assign scan_out[87:80] = 8'd0;
+  assign unused_scan = ^scan_in[95:80];
+  assign scan_out[95:80] = 16'd0;
 
   // CREDITS
   srs_top_credit u_credit (

@@ -3,7 +3,10 @@
 # one chain, every chain keeps to one clock, and no chain ends on a synchroniser's
 # first stage.
 set block [ord::get_db_block]
-set top_chains {80 81 82 83 84 85 86 87}
+set top_chains {}
+for {set chain 80} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+  lappend top_chains $chain
+}
 
 # Scan inputs and scan outputs reached from a net, through buffers and inverters.
 proc chain_successors {net} {

@@ -1,11 +1,15 @@
 set block [ord::get_db_block]
 
 # CHAINS OF THE TOP
-# The slices hold chains 0 to 79. The top has eight ports left, so its flops make
-# chains of over 1,100, well beyond the 700 that the plan asks for.
-set gclk_chains {80 81 82 83 84 85 86}
-set cfg_chains {87}
-set chain_limit 1300
+# The slices hold chains 0 to 79. The top's ports above them take its gclk flops,
+# and the last one its cfg_clk flops.
+set chain_count [llength [get_ports {scan_in[*]}]]
+set gclk_chains {}
+for {set chain 80} {$chain < $chain_count - 1} {incr chain} {
+  lappend gclk_chains $chain
+}
+set cfg_chains [expr {$chain_count - 1}]
+set chain_limit 700
 
 # CLOCK OF EACH FLOP
 # Followed from the clock port through buffers and inverters. A flop that no clock

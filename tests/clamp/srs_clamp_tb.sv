@@ -45,8 +45,8 @@ module srs_clamp_tb;
   logic          pwr_off_ack;
   logic          scan_en;
   logic          test_mode;
-  logic [87:0]   scan_in;
-  logic [87:0]   scan_out;
+  logic [95:0]   scan_in;
+  logic [95:0]   scan_out;
 
   srs_top dut (.*);
 

@@ -47,8 +47,8 @@ module srs_latency_tb;
   logic          pwr_off_ack;
   logic          scan_en = 1'b0;
   logic          test_mode = 1'b0;
-  logic [87:0]   scan_in = '0;
-  logic [87:0]   scan_out;
+  logic [95:0]   scan_in = '0;
+  logic [95:0]   scan_out;
 
   srs_top dut (.*);
 
