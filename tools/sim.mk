@@ -32,3 +32,55 @@ latency-sim:
 	mkdir -p $(LATENCY_DIR)
 	$(call sim_bench,srs_latency_tb,$(LATENCY_DIR)/latency.log,$(LATENCY_FILES)) || { tail -n 30 $(LATENCY_DIR)/latency.log; exit 1; }
 	grep '^LATENCY PASS' $(LATENCY_DIR)/latency.log
+
+# SCAN SHIFT ON THE ROUTED NETLISTS
+SCAN_DIR ?= build/scan_shift
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/final.v
+SCAN_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
+SCAN_BENCH := tests/scan_shift/srs_scan_shift_tb.sv
+SCAN_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_LVT_MODELS := $(SCAN_DIR)/cells_lvt.v
+
+# The netlists run untimed, from unknown flop states.
+sim_gates = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify \
+  --top $(1) $(addprefix -v ,$(SIM_CELL_MODELS) $(SCAN_LVT_MODELS)) $(3) > $(2) 2>&1
+
+$(SCAN_LVT_MODELS): tests/scan_shift/lvt_models.sh
+	mkdir -p $(@D)
+	tests/scan_shift/lvt_models.sh $@ $(wildcard $(SCAN_KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(SCAN_KIT_MODELS)/empty.v
+
+.PHONY: scan-shift-sim scan-shift-sim-bad
+
+scan-shift-sim: $(SCAN_LVT_MODELS)
+	$(call sim_gates,srs_scan_shift_tb,$(SCAN_DIR)/scan_shift.log,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_BENCH)) \
+	  || { tail -n 30 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	grep '^SCAN-SHIFT PASS$$' $(SCAN_DIR)/scan_shift.log
+
+# BAD INPUTS
+# Copies of the top netlist with one stage in the middle of a chain rewired. The bench
+# must fail and name that chain for the reason given.
+SCAN_BAD := scan-shift-bad-tied scan-shift-bad-crossed
+
+scan-shift-sim-bad: $(SCAN_BAD)
+
+# cfg_clk chain cut by a low scan input
+scan-shift-bad-tied: SCAN_BREAK := last
+scan-shift-bad-tied: SCAN_REASON := no marker
+
+# First gclk chain of the top fed from the middle of the next one
+scan-shift-bad-crossed: SCAN_BREAK := 80 --cross 81
+scan-shift-bad-crossed: SCAN_REASON := output [01] at cycle
+
+$(SCAN_BAD): scan-shift-bad-%: $(SCAN_LVT_MODELS)
+	rm -rf $(SCAN_DIR)/$*
+	mkdir -p $(SCAN_DIR)/$*
+	python3 tests/scan_shift/break_chain.py $(SCAN_TOP_NETLIST) $(SCAN_DIR)/$*/srs_top.v $(SCAN_BREAK) \
+	  > $(SCAN_DIR)/$*/fault.txt
+	cat $(SCAN_DIR)/$*/fault.txt
+	if $(call sim_gates,srs_scan_shift_tb,$(SCAN_DIR)/$*/scan_shift.log,$(SCAN_DIR)/$*/srs_top.v \
+	    $(SCAN_SLICE_NETLIST) $(SCAN_BENCH)) && grep -q '^SCAN-SHIFT PASS$$' $(SCAN_DIR)/$*/scan_shift.log; then \
+	  echo "$@: the fault was not found"; exit 1; \
+	fi
+	chain=$$(sed -n 's/^chain \([0-9]*\):.*/\1/p' $(SCAN_DIR)/$*/fault.txt); \
+	  grep -E "^chain +$$chain .*FAIL $(SCAN_REASON)" $(SCAN_DIR)/$*/scan_shift.log
+	grep '^SCAN-SHIFT FAIL' $(SCAN_DIR)/$*/scan_shift.log
