@@ -60,6 +60,13 @@ set lane_inputs [get_ports {tile_valid[*] tile_first[*] tile_data[*]}]
 set_input_delay {*}[at_mean_arrival gclk] -min -15 $lane_inputs
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 read_sdc $sdc
+
+# SHIFT HOLD
+# The scan inputs run straight from the ports to the slices' scan pins, where the
+# slices' views ask for about 85 ps of hold at the slow corner.
+read_shift_constraints
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+read_sdc $sdc
 detailed_placement
 check_placement -verbose
 source flow/top/scan_check.tcl

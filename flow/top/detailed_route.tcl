@@ -21,11 +21,13 @@ write_spef $top_dir/routed.spef
 read_spef $top_dir/routed.spef
 report_corner_timing routed_before_hold
 
-# HOLD REPAIR ON THE ROUTES
+# REPAIR ON THE ROUTES
 # The routes leave a few lane inputs short of hold at the fast corner, beyond the
 # margin that the tree step gives them. Delay cells go in on the extracted wires,
 # and every net whose pins changed or whose cells moved loses its wires and is
-# routed again.
+# routed again. The margin is kept to 1 ps: with 4 ps, a thousand delay cells went
+# in, 1,930 nets were routed again round the crowded channels, and setup at the
+# slow corner fell from +34.6 to -46.7 ps.
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -57,9 +59,17 @@ foreach net [$block getNets] {
 set pins_before [net_pins]
 set places_before [inst_places]
 global_route -start_incremental
-foreach mode_sdc [list $sdc constraints/srs_top_shift.sdc] {
-  read_sdc $mode_sdc
-  if {[catch {repair_timing -hold -hold_margin 4 -max_buffer_percent 2} message]} {
+foreach mode {func shift} {
+  if {$mode eq "func"} {
+    read_sdc $sdc
+    # Nets that the router took round the crowded channels, some five times their
+    # span, break the slew limit. They are buffered first. Setup is not repaired
+    # here: its new buffers were routed round the same channels again.
+    repair_design
+  } else {
+    read_shift_constraints
+  }
+  if {[catch {repair_timing -hold -hold_margin 1 -max_buffer_percent 2} message]} {
     puts "hold repair: $message"
   }
 }

@@ -8,6 +8,7 @@ read_sdc $sdc
 set_kit_parasitics
 
 # FILL
+set block [ord::get_db_block]
 # Plain fillers only: decap cells put in after routing can break spacing to the wires.
 # The clamp gates and the slice clock gate are RVT, and their gaps need RVT fillers.
 set fillers {}
@@ -20,7 +21,6 @@ check_placement -verbose
 
 # Every row must be covered end to end, so that each well runs unbroken to a tap.
 # The slices stand outside the rows and are left out of the sum.
-set block [ord::get_db_block]
 set row_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -68,3 +68,7 @@ write_spef $top_dir/final.spef
 read_spef $top_dir/final.spef
 report_corner_timing final
 report_design_area
+
+# SHIFT MODE
+read_shift_constraints
+report_corner_timing final_shift

@@ -73,3 +73,11 @@ proc set_top_dont_use {} {
   set_dont_use {*_ASAP7_75t_R}
   unset_dont_use {HB*xp67_ASAP7_75t_L}
 }
+
+# Shift-mode constraints over the functional ones, for hold repair. The functional
+# constraints hold scan_in at 0, which the shift mode does not undo, so the scan
+# inputs would stay untimed.
+proc read_shift_constraints {} {
+  read_sdc constraints/srs_top_shift.sdc
+  unset_case_analysis [get_ports {scan_in[*]}]
+}
