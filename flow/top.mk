@@ -15,7 +15,7 @@ TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(foreach corner,slow typical fast,$(TOP_SLI
 # SOURCES OF EACH STAGE
 STAMP_FILES_top_synth = $(TOP_RTL) rtl/srs_slice.sv $(TOP_COMMON) tools/synth.tcl
 STAMP_FILES_top_floorplan = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/floorplan.tcl flow/top/outline.tcl \
-  flow/top/macros.tcl flow/top/pins.tcl flow/top/power_grid.tcl flow/top/scan_swap.tcl
+  flow/top/macros.tcl flow/top/pins.tcl flow/top/power_grid.tcl flow/top/channel_feeds.tcl flow/top/scan_swap.tcl
 STAMP_FILES_top_place = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/placement.tcl flow/top/outline.tcl \
   flow/top/regions.tcl flow/top/units.tcl flow/top/scan_stitch.tcl flow/top/scan_check.tcl
 STAMP_FILES_top_cts = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/cts.tcl flow/top/scan_check.tcl
@@ -25,6 +25,8 @@ STAMP_FILES_top_final = $(TOP_COMMON) flow/top/final.tcl
 STAMP_FILES_top_gds = flow/top/gds.py
 STAMP_FILES_top_channels = $(TOP_COMMON) flow/top/channels.tcl flow/top/outline.tcl
 STAMP_FILES_top_congestion = $(TOP_COMMON) flow/top/congestion_map.tcl
+STAMP_FILES_top_views = $(TOP_COMMON) flow/top/views.tcl
+STAMP_FILES_top_bumps = flow/common.tcl scripts/bump_map.tcl
 
 # Instantiated cells that synthesis and repair must leave alone: the clamp gates and
 # the slice clock gate.
@@ -32,10 +34,13 @@ TOP_DONT_TOUCH := *u_clamp* *u_slice_clock_gate*
 
 # PNR_SETTINGS names a script of the layout tool's own settings, if the tools
 # folder gives one.
-TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) SLICE_DIR=$(TOP_SLICE_DIR) TOP_DONT_TOUCH="$(TOP_DONT_TOUCH)" \
-  PNR_SETTINGS=$(PNR_SETTINGS)
+# The bump array's origin, which the grid's straps and the bump map both take.
+TOP_BUMP_ORIGIN ?= 6.0 28.0
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-channels
+TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) SLICE_DIR=$(TOP_SLICE_DIR) TOP_DONT_TOUCH="$(TOP_DONT_TOUCH)" \
+  PNR_SETTINGS=$(PNR_SETTINGS) TOP_BUMP_ORIGIN="$(TOP_BUMP_ORIGIN)"
+
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-channels top-views top-bumps
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -45,6 +50,8 @@ top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/routed.odb
 top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.v
 top-channels: $(TOP_DIR)/channels.rpt $(TOP_DIR)/congestion.png
+top-views: $(TOP_DIR)/srs_top.lef $(foreach corner,slow typical fast,$(TOP_DIR)/srs_top_$(corner).lib)
+top-bumps: $(TOP_DIR)/bump_sources.toml
 
 $(TOP_DIR)/%: FLOW_THREADS = $(TOP_THREADS)
 
@@ -102,3 +109,19 @@ $(TOP_DIR)/channels.rpt: $(TOP_DIR)/global_route.odb $(call stamp,top_channels)
 $(TOP_DIR)/congestion.png: $(TOP_DIR)/global_route.def $(call stamp,top_congestion)
 	$(TOP_LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(TOP_THREADS) \
 	  -exit flow/top/congestion_map.tcl > $(TOP_DIR)/congestion_map.log 2>&1
+
+# HAND-OFF VIEWS
+# The abstract, and a timing view for each corner in a session of its own.
+$(TOP_DIR)/srs_top.lef: $(TOP_DIR)/final.odb $(call stamp,top_views)
+	$(TOP_LAYOUT_ENV) TOP_VIEW=lef $(RUN_PNR) flow/top/views.tcl $(call logged,$(TOP_DIR)/views_lef.log)
+
+$(TOP_DIR)/srs_top_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(call stamp,top_views)
+	$(TOP_LAYOUT_ENV) TOP_VIEW=$* $(RUN_PNR) flow/top/views.tcl $(call logged,$(TOP_DIR)/views_$*.log)
+
+# BUMP MAP
+# Sites and feed points per supply net, from the placed top with its grid. The
+# search still reports the best origin of each kind, but the sites are those of
+# the origin that the grid's straps are drawn for.
+$(TOP_DIR)/bump_sources.toml: $(TOP_DIR)/placed.def $(TOP_SLICE_LEF) $(call stamp,top_bumps)
+	BUMP_ORIGIN="$(TOP_BUMP_ORIGIN)" BUMP_DEF=$< BUMP_SLICE_LEF=$(TOP_SLICE_LEF) BUMP_DIR=build/bump BUMP_SOURCES=$@ \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/bump_map.tcl $(call logged,$(TOP_DIR)/bump_map.log)

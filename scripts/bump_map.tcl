@@ -378,13 +378,52 @@ foreach net {VDD VDD_MS VSS} {
 close $report
 
 # SOURCES FOR SIGN-OFF
-# Feed points on the top metal, one per site, for the power section.
+# Each bump's pad is taken as 16 um square on its site. Its feed points lie on the
+# M9 straps of its net that run under the pad, every 3 um along them, so that the
+# drop counts from the pad's edge rather than from one point at its centre.
+set pad_half 8.0
+set strap_boxes [dict create]
+foreach net {VDD VDD_MS VSS} {
+  dict set strap_boxes $net {}
+  set net_object [$block findNet $net]
+  if {$net_object eq "NULL"} {
+    error "bump_map: the DEF has no net $net"
+  }
+  foreach swire [$net_object getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict lappend strap_boxes $net [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+      }
+    }
+  }
+}
 set toml [open $sources_file w]
 foreach net {VDD VDD_MS VSS} {
   set points {}
   foreach site $sites {
-    if {[lindex $site 4] eq $net} {
-      lappend points [format {["M9", %.3f, %.3f]} [lindex $site 2] [lindex $site 3]]
+    if {[lindex $site 4] ne $net} {
+      continue
+    }
+    set site_x [lindex $site 2]
+    set site_y [lindex $site 3]
+    set found 0
+    foreach box [dict get $strap_boxes $net] {
+      lassign $box x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2.0}]
+      if {$x < $site_x - $pad_half || $x > $site_x + $pad_half} {
+        continue
+      }
+      foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
+        set y [expr {$site_y + $offset}]
+        if {$y >= $y0 && $y <= $y1} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+          incr found
+        }
+      }
+    }
+    if {$found == 0} {
+      error [format "bump_map: no M9 strap of %s under the pad at (%.1f, %.1f)" $net $site_x $site_y]
     }
   }
   puts $toml "sources.$net = \[[join $points {, }]\]"

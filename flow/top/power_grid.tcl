@@ -28,23 +28,45 @@ add_pdn_stripe -grid top -layer M7 -nets VSS -width $m7_width -pitch $pitch_x -o
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 
 # BUMP STRAPS
-# Bump sites lie on a 50 um array from (6.0, 28.0) and take VDD, VDD_MS or VSS in a
-# checkerboard, so no single strap can pass through a whole line of them. Each line
-# of sites gets all three supplies instead, within 7 um of it, and each bump lands
-# where the M8 and M9 straps of its net cross. Closer straps are dropped by the grid
-# generator without a message. The first column (x = 6) has no VDD site and the last
-# (x = 406) no VDD_MS site, so the strap that would leave the die there is the one
-# not needed.
+# Bump sites lie on a 50 um array from the origin that the make include gives,
+# (6.0, 28.0), and take VDD, VDD_MS or VSS in a checkerboard, so no single strap
+# can pass through a whole line of them. Each line of sites gets all three
+# supplies instead, within 7 um of it, and each bump lands where the M8 and M9
+# straps of its net cross. Every strap has the layer's widest width. VDD has only
+# five sites, all east of x = 200 um, and crosses the west arm on these straps.
+# An origin with a column of sites in the vertical channels gave VDD ten sites,
+# but each slice two, and the slices' own drop rose from 1.8% to 3.8% on a quick
+# analysis of the placed top.
 set bump_pitch 50.0
-set bump_x 6.0
-set bump_y 28.0
-set strap_width 1.6
+lassign $::env(TOP_BUMP_ORIGIN) bump_x bump_y
 set strap_shift {VDD -7.0 VSS -2.0 VDD_MS 3.0}
+set strap_width {VDD 2.0 VSS 2.0 VDD_MS 2.0}
 dict for {net shift} $strap_shift {
-  add_pdn_stripe -grid top -layer M8 -nets $net -width $strap_width -pitch $bump_pitch \
+  add_pdn_stripe -grid top -layer M8 -nets $net -width [dict get $strap_width $net] -pitch $bump_pitch \
     -offset [expr {$bump_y + $shift}]
-  add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
+  add_pdn_stripe -grid top -layer M9 -nets $net -width [dict get $strap_width $net] -pitch $bump_pitch \
     -offset [expr {$bump_x + $shift}]
+}
+
+# MESH STRAPS
+# A second M9 strap of each net halfway between the bump lines, and a second M8
+# strap of VDD_MS over each row of slices, spread the current of each bump over
+# twice the straps. An M8 strap of VDD or VSS there would come too close to the
+# channels' own straps.
+dict for {net shift} $strap_shift {
+  add_pdn_stripe -grid top -layer M9 -nets $net -width [dict get $strap_width $net] -pitch $bump_pitch \
+    -offset [expr {$bump_x + $shift + $bump_pitch / 2.0}]
+}
+add_pdn_stripe -grid top -layer M8 -nets VDD_MS -width [dict get $strap_width VDD_MS] -pitch $bump_pitch \
+  -offset [expr {$bump_y + [dict get $strap_shift VDD_MS] + 15.0}]
+
+# CHANNEL STRAPS
+# Each horizontal channel gets an M8 strap of VDD and one of VSS along it, fed by
+# the M9 straps that cross it. The channel feeds below join them to the rails.
+set channel_centre_y [expr {$south_channel / 2.0}]
+foreach {net shift} {VDD -2.4 VSS 2.4} {
+  add_pdn_stripe -grid top -layer M8 -nets $net -width 2.0 -pitch $pitch_y \
+    -offset [expr {$channel_centre_y + $shift}]
 }
 add_pdn_connect -grid top -layers {M7 M8}
 # The default cut spacing between M8 and M9 breaks the deck's rule.
@@ -107,3 +129,25 @@ foreach net {VDD VSS} {
   }
 }
 puts "power grid: $removed stack shapes taken off the notch edge, $clipped M7 straps cut back"
+
+# STRAP COUNT
+# The grid generator drops a strap that comes too close to one of another net
+# without a message, so every strap on M8 and M9 is counted against the plan.
+set strap_counts [dict create]
+foreach net {VDD VSS VDD_MS} {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+        dict incr strap_counts "$net [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+puts "power grid: straps [join [lmap {key count} $strap_counts {format "%s %d" $key $count}] {, }]"
+foreach key {{VDD M8} {VSS M8} {VDD_MS M8} {VDD M9} {VSS M9} {VDD_MS M9}} {
+  if {![dict exists $strap_counts $key] || [dict get $strap_counts $key] < 10} {
+    error "power grid: too few straps of [lindex $key 0] on [lindex $key 1]"
+  }
+}
+
+source flow/top/channel_feeds.tcl
