@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/slice.mk
 include tools/equivalence.mk
 include flow/top.mk
+include flow/flat.mk
 include tools/sim.mk
 include tests/clamp/clamp.mk
 include tests/reset_x/reset_x.mk
@@ -27,17 +28,17 @@ CHECK_TARGETS = CHECK_LEFS="$(TARGET_LEFS) $(2)" CHECK_LEVEL=$(1) CHECK_DEF=$(3)
 all: slice-abstract top-place
 
 # CI
-# The function checks of each level, the slice's flow through placement with its
+# The function checks of each level (coverage since the RTL freeze), the slice's flow through placement with its
 # equivalence check, the early sign-off of both levels, the floorplan targets and the
 # project's own four-state benches.
 ci: tools-present ci-function-slice ci-function-top slice-equiv ci-early-slice ci-early-top ci-targets \
   clamp-sim reset-x-sim latency-sim
 
 ci-function-slice:
-	$(SIGNOFF) run signoff/srs_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/slice_function
+	$(SIGNOFF) run signoff/srs_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/slice_function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/srs_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top_function
+	$(SIGNOFF) run signoff/srs_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_function
 
 ci-early-slice: $(SLICE_DIR)/placed.def
 	$(SIGNOFF) run signoff/srs_slice.toml --early $< --out $(CI_DIR)/slice_early
@@ -57,3 +58,42 @@ layout-image: $(TOP_DIR)/placed.def $(TOP_SLICE_LEF) scripts/layout_image.tcl
 	IMAGE_LEFS="$(TARGET_LEFS) $(TOP_SLICE_LEF)" IMAGE_DEF=$(TOP_DIR)/placed.def IMAGE_PNG=$(TOP_DIR)/layout_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_image.tcl > $(TOP_DIR)/layout_image.log 2>&1
 	convert $(TOP_DIR)/layout_full.png -resize 640x -colors 64 doc/images/layout.png
+
+# HAND-OFF
+# Everything that chip integration takes, for both levels, in one folder.
+HANDOFF_DIR := build/handoff
+.PHONY: handoff
+handoff: slice-final slice-abstract top-final top-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/srs_slice $(HANDOFF_DIR)/srs_top
+	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/srs_slice.lef \
+	  $(SLICE_DIR)/srs_slice_slow.lib $(SLICE_DIR)/srs_slice_typical.lib $(SLICE_DIR)/srs_slice_fast.lib \
+	  constraints/srs_slice_func.sdc constraints/srs_slice_shift.sdc power/srs_slice.upf $(HANDOFF_DIR)/srs_slice
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/srs_top.lef \
+	  $(TOP_DIR)/srs_top_slow.lib $(TOP_DIR)/srs_top_typical.lib $(TOP_DIR)/srs_top_fast.lib \
+	  constraints/srs_top_func.sdc constraints/srs_top_shift.sdc power/srs_top.upf $(HANDOFF_DIR)/srs_top
+	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS and views, the sign-off command at each
+# level, slice first, and the project's own checks. Each run has a folder of its own.
+SIGNOFF_DIR := build/signoff_runs
+.PHONY: signoff signoff-slice signoff-top own-checks
+signoff: handoff own-checks signoff-slice signoff-top
+
+signoff-slice: slice-final slice-abstract
+	$(SIGNOFF) run signoff/srs_slice.toml --out $(SIGNOFF_DIR)/srs_slice
+
+signoff-top: signoff-slice top-final top-views
+	$(SIGNOFF) run signoff/srs_top.toml --out $(SIGNOFF_DIR)/srs_top
+
+own-checks: ci-targets clamp-sim reset-x-sim latency-sim bump-sources-check scan-shift-sim flat-timing
+
+# The feed points in the top's sign-off configuration must be those that the bump
+# map gives for the layout being judged.
+SIGNOFF_TOP_TOML ?= signoff/srs_top.toml
+.PHONY: bump-sources-check
+bump-sources-check: $(TOP_DIR)/bump_sources.toml
+	grep '^sources\.' $(SIGNOFF_TOP_TOML) | diff - $< > /dev/null || \
+	  { echo "bump sources: $(SIGNOFF_TOP_TOML) differs from $<"; exit 1; }
+	@echo "bump sources: $(SIGNOFF_TOP_TOML) matches $<"

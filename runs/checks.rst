@@ -12,6 +12,15 @@ equivalence of the slice     the placed netlist with one AND5 made an OR5       
 clamp simulation             one clamp bit forced open; clamps opened early       ``CLAMP FAIL`` on both, non-zero exit
 four-state reset check       the reset of ``tile_credit`` removed                 ``RESET-X FAIL``, non-zero exit
 scan chain check (slice)     one chain cut in a copy of the placed slice          stops with the chain that breaks
+scan shift simulation        chain 95 cut at stage 42 by a low scan input         ``chain 95 ... FAIL no marker within 1400 cycles``
+scan shift simulation        chain 80 fed from the middle of chain 81             ``chain 80 ... length 1223 ... FAIL output 1 at cycle 2625``
+flat timing                  a gclk period of 700 ps                              ``negative slack in func at slow, setup -179.8 ps``
+flat timing                  a slice SPEF missing                                 ``cannot read build/flat/bad/missing.spef``
+flat timing                  a slice SPEF without a hundred nets                  ``800 driven nets lack parasitics``
+flat timing                  one cell of the slice netlist in no library          ``cells without a timing model: 8``
+grid strap count             the second VDD_MS strap 2.5 um from a VSS strap      ``power grid: too few straps of VDD_MS on M8``, exit 1
 ===========================  ===================================================  =========================================================
 
 The four-state reset check missed one fault: with the reset of ``reg_ack`` removed, the simulator takes the else branch of the unknown reset test, which settles the acknowledge to 0 by itself.
+
+The scan shift and flat timing runs on bad inputs are make targets (``make scan-shift-sim-bad``, ``make flat-timing-bad``), which pass only when the check fails as expected. The first scan shift runs were on the routed top with 88 scan ports, where the bench also failed the seven top chains of 1,220 to 1,222 flops for their length. The grid strap count was seen to fail on a copy of the grid script in which the grid generator dropped all six straps that came too close to another net's, without a message of its own.
