@@ -18,3 +18,13 @@ tools-present:
 	@for command in $(SYNTH_TOOL) $(PNR_TOOL) eqcheck poppy signoff openroad klayout verilator convert; do \
 	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
+
+# DROP ESTIMATE
+# A quick static drop of the placed top per supply net, for comparing grids before
+# routing (tools/ir_estimate.tcl). It needs the placed top and its bump map.
+.PHONY: top-ir-estimate
+top-ir-estimate: $(TOP_DIR)/placed.odb $(TOP_DIR)/bump_sources.toml
+	mkdir -p $(TOP_DIR)/ir_estimate
+	$(TOP_LAYOUT_ENV) ESTIMATE_DB=$(TOP_DIR)/placed.odb ESTIMATE_SOURCES=$(TOP_DIR)/bump_sources.toml \
+	  ESTIMATE_DIR=$(TOP_DIR)/ir_estimate $(RUN_PNR) tools/ir_estimate.tcl > $(TOP_DIR)/ir_estimate/ir_estimate.log 2>&1
+	grep -A9 "IR report" $(TOP_DIR)/ir_estimate/ir_estimate.log | grep "Net\|Percentage"
