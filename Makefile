@@ -20,7 +20,7 @@ CI_DIR := build/ci
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TARGET_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
-CHECK_TARGETS = CHECK_LEFS="$(TARGET_LEFS) $(2)" CHECK_LEVEL=$(1) CHECK_DEF=$(3) \
+CHECK_TARGETS = CHECK_LEFS="$(TARGET_LEFS) $(2)" CHECK_LEVEL=$(1) CHECK_DEF=$(3) $(4) \
   openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl
 
 .PHONY: all ci ci-function-slice ci-function-top ci-early-slice ci-early-top ci-targets
@@ -49,7 +49,7 @@ ci-early-top: $(TOP_DIR)/placed.def
 ci-targets: $(SLICE_DIR)/floorplan.def $(SLICE_DIR)/placed.def $(TOP_DIR)/placed.def
 	$(call CHECK_TARGETS,slice_floorplan,,$(SLICE_DIR)/floorplan.def)
 	$(call CHECK_TARGETS,slice,,$(SLICE_DIR)/placed.def)
-	$(call CHECK_TARGETS,top,$(TOP_SLICE_LEF),$(TOP_DIR)/placed.def)
+	$(call CHECK_TARGETS,top,$(TOP_SLICE_LEF),$(TOP_DIR)/placed.def,CHECK_CHAINS=16 CHECK_FIRST_CHAIN=80)
 
 # PICTURE
 # The README's picture, drawn from the placed top and reduced to 640 pixels.

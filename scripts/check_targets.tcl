@@ -108,11 +108,13 @@ proc check_flow_layers {files highest} {
 }
 
 # SCAN CHAINS
-# Walks each chain from scan_in[i] through buffers and inverters to scan_out[i].
+# Walks each chain from scan_in[i] through buffers, delay cells and inverters to
+# scan_out[i], from chain CHECK_FIRST_CHAIN on. At the top the slices' chains pass
+# through the slices, which the walk cannot enter, so it starts at the top's own.
 proc chain_lengths {} {
   set block [ord::get_db_block]
   set lengths {}
-  set chain 0
+  set chain [expr {[info exists ::env(CHECK_FIRST_CHAIN)] ? $::env(CHECK_FIRST_CHAIN) : 0}]
   while {[set bterm [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     set net [$bterm getNet]
     set length 0
@@ -132,7 +134,7 @@ proc chain_lengths {} {
           set master [[$iterm getInst] getMaster]
           if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
             set next [$iterm getInst]
-          } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+          } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
             foreach output [[$iterm getInst] getITerms] {
               if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend nets [$output getNet]
