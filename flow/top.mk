@@ -21,6 +21,7 @@ STAMP_FILES_top_place = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/placement.tcl flo
 STAMP_FILES_top_cts = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/cts.tcl flow/top/scan_check.tcl
 STAMP_FILES_top_global_route = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/global_route.tcl
 STAMP_FILES_top_route = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/detailed_route.tcl
+STAMP_FILES_top_eco = $(TOP_COMMON) $(PNR_SETTINGS) flow/top/eco.tcl
 STAMP_FILES_top_final = $(TOP_COMMON) flow/top/final.tcl
 STAMP_FILES_top_gds = flow/top/gds.py
 STAMP_FILES_top_channels = $(TOP_COMMON) flow/top/channels.tcl flow/top/outline.tcl
@@ -40,7 +41,7 @@ TOP_BUMP_ORIGIN ?= 6.0 28.0
 TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) SLICE_DIR=$(TOP_SLICE_DIR) TOP_DONT_TOUCH="$(TOP_DONT_TOUCH)" \
   PNR_SETTINGS=$(PNR_SETTINGS) TOP_BUMP_ORIGIN="$(TOP_BUMP_ORIGIN)"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-channels top-views top-bumps
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-channels top-views top-bumps
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -48,6 +49,7 @@ top-place: $(TOP_DIR)/placed.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/routed.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.v
 top-channels: $(TOP_DIR)/channels.rpt $(TOP_DIR)/congestion.png
 top-views: $(TOP_DIR)/srs_top.lef $(foreach corner,slow typical fast,$(TOP_DIR)/srs_top_$(corner).lib)
@@ -84,9 +86,14 @@ $(TOP_DIR)/global_route.odb $(TOP_DIR)/global_route.def &: $(TOP_DIR)/cts.odb $(
 $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.def &: $(TOP_DIR)/global_route.odb $(call stamp,top_route)
 	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/detailed_route.tcl > $(TOP_DIR)/detailed_route.log 2>&1
 
+# ECO
+# The last setup misses after routing, mended by sizing on the routed database.
+$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def &: $(TOP_DIR)/routed.odb $(call stamp,top_eco)
+	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/eco.tcl > $(TOP_DIR)/eco.log 2>&1
+
 # FILL, NETLIST AND PARASITICS
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: \
-    $(TOP_DIR)/routed.odb $(call stamp,top_final)
+    $(TOP_DIR)/eco.odb $(call stamp,top_final)
 	$(TOP_LAYOUT_ENV) $(RUN_PNR) flow/top/final.tcl > $(TOP_DIR)/final.log 2>&1
 
 # GDS

@@ -1,7 +1,7 @@
 source flow/top/setup.tcl
 set sdc constraints/srs_top_func.sdc
 
-read_db $top_dir/routed.odb
+read_db $top_dir/eco.odb
 read_top_timing {slow fast}
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -1,0 +1,96 @@
+source flow/top/setup.tcl
+set sdc constraints/srs_top_func.sdc
+
+read_db $top_dir/routed.odb
+read_top_timing {slow fast}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_kit_parasitics
+set_top_dont_use
+apply_tool_settings
+read_spef $top_dir/routed.spef
+report_corner_timing eco_before
+
+# ECO ON THE ROUTES
+# Detailed routing goes round the crowded channels differently from run to run, and
+# a few ends can miss setup by some tens of ps after it. They are mended here by
+# sizing alone, which adds no net, and hold is checked again in both modes. Only
+# the signal nets whose pins changed, or whose cells moved or changed master, lose
+# their wires and are routed again.
+proc layout_snapshot {} {
+  set nets [dict create]
+  set insts [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $names]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return [list $nets $insts]
+}
+
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+lassign [layout_snapshot] nets_before insts_before
+global_route -start_incremental
+
+if {[worst_slack -max] < 10.0} {
+  if {[catch {repair_timing -setup -setup_margin 10 -sequence size -skip_last_gasp} message]} {
+    puts "setup repair: $message"
+  }
+}
+foreach mode {func shift} {
+  if {$mode eq "func"} {
+    read_sdc $sdc
+  } else {
+    read_shift_constraints
+  }
+  if {[worst_slack -min] < 0 && [catch {repair_timing -hold -hold_margin 1 -max_buffer_percent 1} message]} {
+    puts "hold repair: $message"
+  }
+}
+read_sdc $sdc
+detailed_placement
+check_placement -verbose
+
+lassign [layout_snapshot] nets insts
+set touched {}
+dict for {name pins} $nets {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+dict for {name state} $insts {
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] ne $state} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $top_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+write_db $top_dir/eco.odb
+write_def $top_dir/eco.def
+
+# TIMING ON THE EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $top_dir/eco.spef
+read_spef $top_dir/eco.spef
+report_corner_timing eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_dir/eco_electrical.rpt
