@@ -39,12 +39,13 @@ name = "scan_out*"
 modes = ["func"]
 output_pct = [0, 20]
 
-# Feed points: each bump of the 50 um array from (6.0, 28.0) lands where the M8
-# and M9 straps of its net cross, within 7 um of the site's centre.
+# Feed points, from the bump map of the placed top (make top-bumps): each bump is a
+# pad 16 um square on its site of the 50 um array from (6.0, 28.0), fed to the M9
+# straps of its net under it every 3 um.
 [power]
-sources.VDD = [["M9", 199.0, 121.0], ["M9", 199.0, 221.0], ["M9", 299.0, 121.0], ["M9", 399.0, 21.0], ["M9", 399.0, 121.0]]
-sources.VDD_MS = [["M9", 9.0, 31.0], ["M9", 9.0, 131.0], ["M9", 9.0, 231.0], ["M9", 59.0, 81.0], ["M9", 59.0, 181.0], ["M9", 59.0, 281.0], ["M9", 109.0, 31.0], ["M9", 109.0, 131.0], ["M9", 109.0, 231.0], ["M9", 159.0, 81.0], ["M9", 159.0, 181.0], ["M9", 159.0, 281.0], ["M9", 209.0, 31.0], ["M9", 259.0, 81.0], ["M9", 309.0, 31.0], ["M9", 359.0, 81.0]]
-sources.VSS = [["M9", 4.0, 76.0], ["M9", 4.0, 176.0], ["M9", 4.0, 276.0], ["M9", 54.0, 26.0], ["M9", 54.0, 126.0], ["M9", 54.0, 226.0], ["M9", 104.0, 76.0], ["M9", 104.0, 176.0], ["M9", 104.0, 276.0], ["M9", 154.0, 26.0], ["M9", 154.0, 126.0], ["M9", 154.0, 226.0], ["M9", 204.0, 76.0], ["M9", 204.0, 176.0], ["M9", 204.0, 276.0], ["M9", 254.0, 26.0], ["M9", 254.0, 126.0], ["M9", 304.0, 76.0], ["M9", 354.0, 26.0], ["M9", 354.0, 126.0], ["M9", 404.0, 76.0]]
+sources.VDD = [["M9", 199.000, 122.000], ["M9", 199.000, 125.000], ["M9", 199.000, 128.000], ["M9", 199.000, 131.000], ["M9", 199.000, 134.000], ["M9", 199.000, 222.000], ["M9", 199.000, 225.000], ["M9", 199.000, 228.000], ["M9", 199.000, 231.000], ["M9", 199.000, 234.000], ["M9", 299.000, 122.000], ["M9", 399.000, 22.000], ["M9", 399.000, 25.000], ["M9", 399.000, 28.000], ["M9", 399.000, 31.000], ["M9", 399.000, 34.000], ["M9", 399.000, 122.000]]
+sources.VDD_MS = [["M9", 9.000, 31.000], ["M9", 9.000, 34.000], ["M9", 9.000, 122.000], ["M9", 9.000, 125.000], ["M9", 9.000, 128.000], ["M9", 9.000, 131.000], ["M9", 9.000, 134.000], ["M9", 9.000, 222.000], ["M9", 9.000, 225.000], ["M9", 9.000, 228.000], ["M9", 9.000, 231.000], ["M9", 9.000, 234.000], ["M9", 59.000, 72.000], ["M9", 59.000, 75.000], ["M9", 59.000, 78.000], ["M9", 59.000, 81.000], ["M9", 59.000, 84.000], ["M9", 59.000, 172.000], ["M9", 59.000, 175.000], ["M9", 59.000, 178.000], ["M9", 59.000, 181.000], ["M9", 59.000, 184.000], ["M9", 59.000, 272.000], ["M9", 59.000, 275.000], ["M9", 59.000, 278.000], ["M9", 59.000, 281.000], ["M9", 59.000, 284.000], ["M9", 109.000, 31.000], ["M9", 109.000, 34.000], ["M9", 109.000, 122.000], ["M9", 109.000, 125.000], ["M9", 109.000, 128.000], ["M9", 109.000, 131.000], ["M9", 109.000, 134.000], ["M9", 109.000, 222.000], ["M9", 109.000, 225.000], ["M9", 109.000, 228.000], ["M9", 109.000, 231.000], ["M9", 109.000, 234.000], ["M9", 159.000, 72.000], ["M9", 159.000, 75.000], ["M9", 159.000, 78.000], ["M9", 159.000, 81.000], ["M9", 159.000, 84.000], ["M9", 159.000, 172.000], ["M9", 159.000, 175.000], ["M9", 159.000, 178.000], ["M9", 159.000, 181.000], ["M9", 159.000, 184.000], ["M9", 159.000, 272.000], ["M9", 159.000, 275.000], ["M9", 159.000, 278.000], ["M9", 159.000, 281.000], ["M9", 159.000, 284.000], ["M9", 209.000, 31.000], ["M9", 209.000, 34.000], ["M9", 259.000, 72.000], ["M9", 259.000, 75.000], ["M9", 259.000, 78.000], ["M9", 259.000, 81.000], ["M9", 259.000, 84.000], ["M9", 309.000, 31.000], ["M9", 309.000, 34.000], ["M9", 359.000, 72.000], ["M9", 359.000, 75.000], ["M9", 359.000, 78.000], ["M9", 359.000, 81.000], ["M9", 359.000, 84.000]]
+sources.VSS = [["M9", 4.000, 72.000], ["M9", 4.000, 75.000], ["M9", 4.000, 78.000], ["M9", 4.000, 81.000], ["M9", 4.000, 84.000], ["M9", 4.000, 172.000], ["M9", 4.000, 175.000], ["M9", 4.000, 178.000], ["M9", 4.000, 181.000], ["M9", 4.000, 184.000], ["M9", 4.000, 272.000], ["M9", 4.000, 275.000], ["M9", 4.000, 278.000], ["M9", 4.000, 281.000], ["M9", 4.000, 284.000], ["M9", 54.000, 22.000], ["M9", 54.000, 25.000], ["M9", 54.000, 28.000], ["M9", 54.000, 31.000], ["M9", 54.000, 34.000], ["M9", 54.000, 122.000], ["M9", 54.000, 125.000], ["M9", 54.000, 128.000], ["M9", 54.000, 131.000], ["M9", 54.000, 134.000], ["M9", 54.000, 222.000], ["M9", 54.000, 225.000], ["M9", 54.000, 228.000], ["M9", 54.000, 231.000], ["M9", 54.000, 234.000], ["M9", 104.000, 72.000], ["M9", 104.000, 75.000], ["M9", 104.000, 78.000], ["M9", 104.000, 81.000], ["M9", 104.000, 84.000], ["M9", 104.000, 172.000], ["M9", 104.000, 175.000], ["M9", 104.000, 178.000], ["M9", 104.000, 181.000], ["M9", 104.000, 184.000], ["M9", 104.000, 272.000], ["M9", 104.000, 275.000], ["M9", 104.000, 278.000], ["M9", 104.000, 281.000], ["M9", 104.000, 284.000], ["M9", 154.000, 22.000], ["M9", 154.000, 25.000], ["M9", 154.000, 28.000], ["M9", 154.000, 31.000], ["M9", 154.000, 34.000], ["M9", 154.000, 122.000], ["M9", 154.000, 125.000], ["M9", 154.000, 128.000], ["M9", 154.000, 131.000], ["M9", 154.000, 134.000], ["M9", 154.000, 222.000], ["M9", 154.000, 225.000], ["M9", 154.000, 228.000], ["M9", 154.000, 231.000], ["M9", 154.000, 234.000], ["M9", 204.000, 72.000], ["M9", 204.000, 75.000], ["M9", 204.000, 78.000], ["M9", 204.000, 81.000], ["M9", 204.000, 84.000], ["M9", 204.000, 172.000], ["M9", 204.000, 175.000], ["M9", 204.000, 178.000], ["M9", 204.000, 181.000], ["M9", 204.000, 184.000], ["M9", 204.000, 272.000], ["M9", 204.000, 275.000], ["M9", 204.000, 278.000], ["M9", 204.000, 281.000], ["M9", 204.000, 284.000], ["M9", 254.000, 22.000], ["M9", 254.000, 25.000], ["M9", 254.000, 28.000], ["M9", 254.000, 31.000], ["M9", 254.000, 34.000], ["M9", 254.000, 122.000], ["M9", 254.000, 125.000], ["M9", 304.000, 72.000], ["M9", 304.000, 75.000], ["M9", 304.000, 78.000], ["M9", 304.000, 81.000], ["M9", 304.000, 84.000], ["M9", 354.000, 22.000], ["M9", 354.000, 25.000], ["M9", 354.000, 28.000], ["M9", 354.000, 31.000], ["M9", 354.000, 34.000], ["M9", 354.000, 122.000], ["M9", 354.000, 125.000], ["M9", 404.000, 72.000], ["M9", 404.000, 75.000], ["M9", 404.000, 78.000], ["M9", 404.000, 81.000], ["M9", 404.000, 84.000]]
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
