@@ -56,6 +56,38 @@ foreach mode {func shift} {
   }
 }
 read_sdc $sdc
+
+# HOLD AT THE SIGN-OFF'S READING
+# The sign-off reads hold about 2.5 ps worse than the layout tool at the fast corner
+# (-1.0 ps against +1.3 ps on one scan input in run t13). In each mode, every end
+# within 6 ps of hold at the fast corner, with over 100 ps of setup to spare, gets
+# a delay cell in front of its pin.
+set hold_floor 6.0
+set setup_room 100.0
+set delayed 0
+foreach mode {func shift} {
+  if {$mode eq "func"} {
+    read_sdc $sdc
+  } else {
+    read_shift_constraints
+  }
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_floor -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < $setup_room} {
+      continue
+    }
+    lappend ends [get_full_name $pin]
+  }
+  foreach name [lsort -unique $ends] {
+    insert_buffer -load_pins [get_pins $name] -buffer_cell HB1xp67_ASAP7_75t_L -buffer_name eco_hold \
+      -net_name eco_hold
+    incr delayed
+  }
+}
+puts "eco: $delayed delay cells in front of ends near hold"
+read_sdc $sdc
 detailed_placement
 check_placement -verbose
 
