@@ -59,11 +59,34 @@ layout-image: $(TOP_DIR)/placed.def $(TOP_SLICE_LEF) scripts/layout_image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_image.tcl > $(TOP_DIR)/layout_image.log 2>&1
 	convert $(TOP_DIR)/layout_full.png -resize 640x -colors 64 doc/images/layout.png
 
+# IR MAPS
+# Drop maps of each supply net of both levels, from the voltage files of the
+# sign-off runs: a picture (white to red at the limit, black beyond) and a table of
+# 25 um squares.
+SIGNOFF_DIR := build/signoff_runs
+IR_SLICE_DIR ?= $(SIGNOFF_DIR)/srs_slice/ir
+IR_TOP_DIR ?= $(SIGNOFF_DIR)/srs_top/ir
+IR_MAP_DIR := build/ir_maps
+IR_MAPS := $(foreach net,VDD_MS VSS,srs_slice_$(net)) $(foreach net,VDD VDD_MS VSS,srs_top_$(net))
+.PHONY: ir-maps
+ir-maps: $(foreach map,$(IR_MAPS),$(IR_MAP_DIR)/$(map).png)
+
+# Limits: the slice's share of 0.4% and the top's of 2.0%.
+$(IR_MAP_DIR)/srs_slice_%.png: $(IR_SLICE_DIR)/%.voltage.csv scripts/ir_map.py
+	mkdir -p $(@D)
+	python3 scripts/ir_map.py $< $* 0.7 0.4 $(IR_MAP_DIR)/srs_slice_$*
+	convert $(IR_MAP_DIR)/srs_slice_$*.ppm $@
+
+$(IR_MAP_DIR)/srs_top_%.png: $(IR_TOP_DIR)/%.voltage.csv scripts/ir_map.py
+	mkdir -p $(@D)
+	python3 scripts/ir_map.py $< $* 0.7 2.0 $(IR_MAP_DIR)/srs_top_$*
+	convert $(IR_MAP_DIR)/srs_top_$*.ppm $@
+
 # HAND-OFF
 # Everything that chip integration takes, for both levels, in one folder.
 HANDOFF_DIR := build/handoff
 .PHONY: handoff
-handoff: slice-final slice-abstract top-final top-views
+handoff: slice-final slice-abstract top-final top-views ir-maps
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/srs_slice $(HANDOFF_DIR)/srs_top
 	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/srs_slice.lef \
@@ -72,17 +95,23 @@ handoff: slice-final slice-abstract top-final top-views
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/srs_top.lef \
 	  $(TOP_DIR)/srs_top_slow.lib $(TOP_DIR)/srs_top_typical.lib $(TOP_DIR)/srs_top_fast.lib \
 	  constraints/srs_top_func.sdc constraints/srs_top_shift.sdc power/srs_top.upf $(HANDOFF_DIR)/srs_top
+	mkdir -p $(HANDOFF_DIR)/ir_maps
+	cp $(foreach map,$(IR_MAPS),$(IR_MAP_DIR)/$(map).png $(IR_MAP_DIR)/$(map).txt) $(HANDOFF_DIR)/ir_maps
 	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS and views, the sign-off command at each
-# level, slice first, and the project's own checks. Each run has a folder of its own.
-SIGNOFF_DIR := build/signoff_runs
+# Both levels from a clean checkout to GDS and views, the project's own checks, the
+# sign-off command at each level, slice first, and the hand-off with the IR maps of
+# those runs. Each run has a folder of its own.
 .PHONY: signoff signoff-slice signoff-top own-checks
-signoff: handoff own-checks signoff-slice signoff-top
+signoff: own-checks signoff-slice signoff-top
+	$(MAKE) handoff
 
+# The slice's power and IR at the two-invocation stream too, which draws more than
+# the edge-heavy peak; its IR maps are those of that stream.
 signoff-slice: slice-final slice-abstract
-	$(SIGNOFF) run signoff/srs_slice.toml --out $(SIGNOFF_DIR)/srs_slice
+	$(SIGNOFF) run signoff/srs_slice.toml --out $(SIGNOFF_DIR)/srs_slice_peak
+	$(SIGNOFF) run signoff/srs_slice.toml --only power,ir -D stream=test=two_inv --out $(SIGNOFF_DIR)/srs_slice
 
 signoff-top: signoff-slice top-final top-views
 	$(SIGNOFF) run signoff/srs_top.toml --out $(SIGNOFF_DIR)/srs_top
