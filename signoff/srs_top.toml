@@ -20,6 +20,8 @@ name = "srs_slice"
 lef = "build/srs_slice/srs_slice.lef"
 gds = "build/srs_slice/final.gds"
 lib = { slow = "build/srs_slice/srs_slice_slow.lib", typical = "build/srs_slice/srs_slice_typical.lib", fast = "build/srs_slice/srs_slice_fast.lib" }
+# The slice's whole sign-off run, as make signoff writes it.
+report = "build/signoff_runs/srs_slice_peak/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
