@@ -19,7 +19,7 @@ First review
      - Over a slice the top has only M7, running north to south. Six lanes and a warp stream would cross x = 182 um through channels that hold about 1,750 M4 and M6 tracks, and the upper channels carried two lanes each.
      - high
      - Slices take their quad on the east edge. Slices 5 and 7 abut the spine, lanes 1 to 3 run down vertical channels, lanes 0, 4 and 6 take one horizontal channel each, and a channel was added at the south arm's east end.
-     - Wire count per channel and the congestion map from the top's global route. The first placement still overflowed (6% of the die, run t4), because the warp logic spread into the vertical channels and each port's pins spanned two slices. With each bit's logic held under its pin, each port under one slice and the streams over the slices on M7, 2 tracks on 2 edges remain over the router's reserve and detailed routing is clean (run t7).
+     - Wire count per channel and the congestion map from the top's global route. The first placement still overflowed (6% of the die, run t4), because the warp logic spread into the vertical channels and each port's pins spanned two slices. With each bit's logic held under its pin, each port under one slice and the streams over the slices on M7, 2 tracks on 2 edges remain over the router's reserve and detailed routing is clean (run t7). The grid's channel feeds, added for IR, take tracks again: about 6,300 over the reserve at the global route, while detailed routing ends with one marker of its own and the sign-off's routing and drc checks pass (run t14).
    * - R2
      - A quad sent just before the off request is seen reaches a FIFO after the drain check and is destroyed by the slice reset. Its credit never returns, and nine such events stall the lane.
      - high
@@ -69,17 +69,17 @@ First review
      - A centred bump array leaves four sites outside the slices, and the top's VDD current then drops about 37 mV over thin straps. The IR split gave the slice more than a block needs.
      - high
      - The array origin is chosen to put lines of sites in the spine and the south channel. The split is 0.4% in a slice and 2.0% at the top.
-     - The bump map script (``scripts/bump_map.tcl``) found no origin that puts lines of sites in both the spine and the south channel, because the two lie at least 101.5 um apart. Origin (6.0, 28.0) meets the spine's legs and gives every slice four sites, but leaves the top only five VDD sites. The top's IR run is open.
+     - The bump map script (``scripts/bump_map.tcl``) found no origin that puts lines of sites in both the spine and the south channel, because the two lie at least 101.5 um apart. Origin (6.0, 28.0) meets the spine's legs and gives every slice four sites, but leaves the top only five VDD sites. The top's IR is measured by the whole sign-off run of the top (run t14) and is open: VDD reads 60.2% and VSS 47.2% against 2.0%, in the rows along the dispatch pins, and VDD_MS 1.82% (the record *Top grid, bump feed points and channel feeds*, and the pending list). An origin with sites in the vertical channels gave VDD ten sites and raised VDD_MS from 1.8% to 3.8% (run e2).
    * - R12
      - The size bar of 1.5 times ``cells`` and the missing crossing bound made the limits easier than the requirements.
      - medium
      - ``max_delay_ns`` of one gclk period is locked at the top. ``cells`` stays at twice the estimate, and the crossings are listed in the project's configuration.
-     - First synthesis cell counts against the estimates (runs table). The crossings check is open.
+     - First synthesis cell counts against the estimates (runs table), and the crossings check of each level's whole sign-off run (runs s5 and t14, both passed).
    * - R13
      - The edge-heavy workload delivers a quarter warp per slice per cycle and runs the tile bus at half rate, so a stream of two-invocation quads draws more power.
      - medium
      - Both streams' power is measured, and IR is signed off at the higher.
-     - Testbench run ``two_inv`` gives the stream. Its power figure is open.
+     - Testbench run ``two_inv`` gives the stream. The slice's power at it is 15.80 mW against 14.35 mW at the edge-heavy peak, and its IR 0.151% against 0.148% (runs s5 and s6). The top was judged at the edge-heavy stream only (run t14), and is open at the other: scaled to the slices' 15.80 mW, its VDD_MS drop reaches 2.00%.
 
 Second review
 -------------
@@ -117,4 +117,4 @@ Second review
      - An asynchronous reset assertion reaches the cfg-side word registers on different edges, so the gclk side can capture a word that is partly programmed and partly reset.
      - medium
      - Each reset synchroniser drives the synchronous resets through two more plain flops, so assertion reaches every register on one edge and is timed.
-     - Setup timing of the reset trees, and the crossings check's reset scheme (open until the first sign-off run).
+     - Setup timing of the reset trees, and the crossings check's reset scheme in the whole sign-off runs of both levels (runs s5 and t14, both passed).

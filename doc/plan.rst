@@ -138,12 +138,30 @@ VDD_MS  16
 VSS     21
 ======  =====
 
-Every slice keeps four sites, two of each of its nets. VDD has only five sites, so the top's VDD drop is the figure at risk.
+Every slice keeps four sites, two of each of its nets. VDD has only five sites, all east of x = 200 um, so the top's VDD drop is the figure at risk. An origin of (46.5, 28.0) um puts a column of sites in each vertical channel and gives VDD ten sites, but leaves each slice two. On a quick analysis of the placed top it cut the VDD drop from 10.5% to 8.2% and raised VDD_MS from 1.8% to 3.8%, so the origin stays.
+
+Each bump is taken as a pad 16 um square on its site, fed to the M9 straps of its net that run under it. The sign-off's feed points lie on those straps every 3 um under the pad (``make top-bumps`` writes them).
+
+The grid of the top:
+
+- M1 and M2 rails on every row, as in the slice.
+- M7 straps of VDD and VSS down each vertical channel, the spine's west leg and the east channel, with a via stack on every rail they cross.
+- Channel feeds: short M7 straps of VDD and VSS across every horizontal channel and the spine's south leg, every 20.736 um, with the same via stack on every rail of their net and a via to the M8 straps of their net that they cross. Without them a row in the south channel was fed only every 101.6 um over rails 18 nm wide, and VDD dropped 84% there (run t9).
+- M8 and M9 straps of each net at 2 um (the layer's widest) on every line of sites, a second M9 strap of each net halfway between the lines, and a second M8 strap of VDD_MS over each row of slices.
+- M8 straps of VDD and VSS along each horizontal channel, fed by the M9 straps that cross them.
+- The slices' VDD_MS and VSS pins on M6 join M7 straps over each slice every 7.2 um.
+
+Along the pins on the die's edges the rails within a micron of a pin get no stack from the channel feeds, because the stacks there took the dispatch pins' way into the south channel. Those rows are fed only by the straps of the vertical channels, which leaves the port buffers on them with the worst drop of the top. Keeping cells out of those rows overfilled the bins of the port registers.
 
 Scan
 ----
 
 Every flop is a scan flop but those of the reset synchronisers. Plain flops are swapped for their scan twins after the floorplan and chained by location after a first placement. The slice has ten chains (5,433 flops, 544 at most in one chain). The scan ports were fixed at 88 before the first synthesis, when the top was planned at 18,000 cells, and its 8,552 gclk flops then gave 1,222 to each of seven chains, over the limit of 700. The top now has 96 scan ports. Chains 10i to 10i+9 belong to slice i and pass through its clamps, chains 80 to 94 take the top's gclk flops (571 at most) and chain 95 its cfg_clk flops.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 161512c, whose last change gave the top 96 scan ports so that no chain holds more than 700 flops. The whole sign-off runs after it called for no other RTL change. A later change needs a reason from a report, a review finding or a failing test, and is recorded here with it. Code coverage has run in CI since the freeze.
 
 Rules settled in the second review
 ----------------------------------

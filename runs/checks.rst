@@ -19,6 +19,7 @@ flat timing                  a slice SPEF missing                               
 flat timing                  a slice SPEF without a hundred nets                  ``800 driven nets lack parasitics``
 flat timing                  one cell of the slice netlist in no library          ``cells without a timing model: 8``
 grid strap count             the second VDD_MS strap 2.5 um from a VSS strap      ``power grid: too few straps of VDD_MS on M8``, exit 1
+bump sources check           the configuration with one feed point moved by 1 um  ``bump sources: ... differs from ...``, exit 1
 ===========================  ===================================================  =========================================================
 
 The four-state reset check missed one fault: with the reset of ``reg_ack`` removed, the simulator takes the else branch of the unknown reset test, which settles the acknowledge to 0 by itself.
