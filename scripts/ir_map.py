@@ -63,7 +63,7 @@ def main():
     rows = max(k[1] for k in bins) + 1
     worst_point = max(points, key=lambda p: p[2])
     with open(stem + ".txt", "w") as table:
-        table.write(f"{net}: worst drop {worst_point[2]:.3f}% of {supply} V at ({worst_point[0]:.2f}, "
+        table.write(f"Written by scripts/ir_map.py. {net}: worst drop {worst_point[2]:.3f}% of {supply} V at ({worst_point[0]:.2f}, "
                     f"{worst_point[1]:.2f}) um, from {path}\n")
         table.write(f"Worst drop in % of each {BIN_UM:.0f} um square, north at the top; '.' holds no pin\n\n")
         table.write("   y \\ x " + "".join(f"{int(c * BIN_UM):>7d}" for c in range(columns)) + "\n")
