@@ -115,27 +115,34 @@ The tile buffer's credit counters start at zero at ``rst_n``. The block sends no
 
 A quad with n invocations occupies its slice's compactor for ceil(n/6) cycles. The top takes at most one warp every other cycle from a slice, so a slice takes one quad per cycle while its quads give four invocations or fewer and the ports take its warps (see Dispatch ports), and at most 4/n of a quad per cycle at n invocations above four.
 
-The last invocation of a quad is written into a warp buffer at most 9 cycles after the quad stood on the ``tile_*`` pins, counting the cycle in which it stood there as the first, when the quad finds its slice empty and a free warp buffer. When the port is also free, the warp that holds this invocation is on the dispatch port at most 14 cycles after the quad stood on the pins.
+The last invocation of a quad is written into a warp buffer at most 9 cycles after the quad stood on the ``tile_*`` pins, counting the cycle in which it stood there as the first, when the quad finds its slice empty and a free warp buffer. When the port is also free, the warp that holds this invocation is on the dispatch port at most 15 cycles after the quad stood on the pins, or 17 when it travels by the link (see Dispatch ports).
 
 Dispatch ports
 --------------
 
-Each warp leaves exactly once, on one port. Slices 0, 4 and 6 send on port 0, slices 2, 3, 5 and 7 on port 1, and slice 1 on either port. A warp is taken in a cycle in which ``dispN_valid`` and ``dispN_ready`` are both high. While ``dispN_valid`` is high and ``dispN_ready`` low, ``dispN_valid`` and ``dispN_data`` hold. ``disp0_valid`` and ``disp1_valid`` are low while ``rst_n`` is low.
+Each warp leaves exactly once, on one port. A warp is taken in a cycle in which ``dispN_valid`` and ``dispN_ready`` are both high. While ``dispN_valid`` is high and ``dispN_ready`` low, ``dispN_valid`` and ``dispN_data`` hold. ``disp0_valid`` and ``disp1_valid`` are low while ``rst_n`` is low.
 
-The warps of one slice that leave on one port leave in the order in which they were closed. The order between slices is free. A warp of slice 1 can leave on one port before an earlier warp of slice 1 leaves on the other only if the other port's ready was low in some cycle after that earlier warp was taken, so while both ports are always ready every slice's warps leave in the order in which they were closed.
+A slice hands a closed warp to the top at an edge at which its warp output's valid and ready are both high. The top holds one warp of each slice and takes a slice's next warp at the earliest at the edge on which the held one leaves for a port, so it takes at most one warp every other cycle from a slice. The ports reach the slices as follows.
 
-Each port takes at most one warp per cycle from the slices. A slice whose warp is waiting sends it within 16 cycles while both ports are ready, so every slice keeps a share of the ports when they are oversubscribed.
+=======  ==========================  ==========================================================
+Slice    Port 0                      Port 1
+=======  ==========================  ==========================================================
+0        yes                         no
+1        yes                         yes
+2, 3     no                          yes
+4, 6     yes                         by the link, two cycles later
+5, 7     yes                         yes
+=======  ==========================  ==========================================================
 
-Every slice takes one quad per cycle, while both ports are always ready, when
+Slices 4 and 6 share one way out of their column, and slices 5 and 7 share one way down over slice 1, so at most one warp of each of these pairs leaves its held place in a cycle. The link carries one warp of slice 4 or 6 to port 1 in two beats of 200 bits. It takes a warp at most every other cycle, and the warp is on port 1 two cycles later than it would have been on port 0.
 
-- each slice's quads give four invocations or fewer,
-- the eight slices together give at most 16 invocations per cycle,
-- slices 0, 4 and 6 together give at most 8 invocations per cycle, and
-- slices 2, 3, 5 and 7 together give at most 8 invocations per cycle.
+A warp handed over at edge t is on a port (``dispN_valid`` high with its data) at the earliest in the cycle after edge t+2, or after edge t+4 by the link. While both ports are ready, a port never shows valid low in the cycle after edge t+2 while a warp that it can take directly was handed over at edge t or earlier and is neither on a port nor on the link, unless a warp of the same pair (4 and 6, or 5 and 7) left its held place for the other port or the link at the same time. Port 1 takes a warp arriving on the link ahead of every other warp. The link is used only when the block can send the warp to port 1 without holding back a slice that sends a warp every other cycle to port 1.
 
-Slices 0, 4 and 6 reach no port but port 0, and slices 2, 3, 5 and 7 none but port 1. When one of these groups gives more than 8 invocations per cycle, its slices share their port's 8 and take fewer than one quad per cycle each.
+The warps of one slice that leave on one port leave in the order in which they were closed. The order between slices is free. A warp of a slice can leave on one port before an earlier warp of the same slice leaves on the other only if the other port's ready was low in some cycle after that earlier warp was handed over. While both ports are always ready every slice's warps therefore leave in the order in which they were closed, and two warps of one slice may leave in the same cycle on the two ports, the earlier one on port 1.
 
-At the peak, where every quad gives four invocations and both ports are always ready, the block dispatches 16 invocations per cycle.
+Each port takes at most one warp per cycle. A warp that has been handed over is on a port within 24 cycles while both ports are ready, so every slice keeps at least one warp in 26 cycles when the ports are oversubscribed.
+
+Every slice takes one quad per cycle, while both ports are always ready, when each slice's quads give four invocations or fewer and the eight slices together give at most 16 invocations per cycle. The bench measures this as at least 0.97 quads per cycle for every slice over a window of steady load. At the peak, where every quad gives four invocations and both ports are always ready, the block dispatches 16 invocations per cycle.
 
 Register port
 -------------
@@ -214,7 +221,7 @@ Case                                               Outcome
 ``DRAW_STATE`` written during a tile               the running tiles keep their copy; the next new tile takes the word, as under Draw state
 Two writes to ``DRAW_STATE`` in quick succession   the last word reaches the gclk side; a tile may see the first
 Register read of ``STATUS`` as an error is set     the read returns the old or the new value
-Warps of several slices ready on one port          turns of the port, slice 1 on either port, order between slices free
+Warps of several slices ready on one port          order between slices free, as under Dispatch ports                                      
 A drop and a slice's pop on one lane in one cycle  both credits are returned, one pulse a cycle
 A quad during each step of the on or off sequence  accepted only while running, otherwise dropped and credited
 A lane starting tile t+2 early                     ``ORDER_ERROR`` set, processing goes on

@@ -111,51 +111,80 @@ The die is the L itself. The tile lanes enter on the notch's inner edges, lanes 
 Dispatch merge
 --------------
 
-The south channel is the only way between the columns of the L for a warp. The west arm's horizontal channels each carry a lane west of the spine (lanes 0, 4 and 6), M8 and M9 carry supplies, and over a slice only M7 is open, running north to south. A cut of the south channel between two slices holds 742 tracks on M2, M4 and M6, about 556 after the router's reserve, so it carries one 400-bit stream and its control. Over a slice, M7 holds about 1,100 tracks between the grid's straps, enough for two streams.
+Each slice's warp output is captured in a register at its pins (``srs_top_capture``), whose ready leaves a flop, so that a port's decision never reaches into a slice in the same cycle. A slice at four invocations a quad closes a warp every other cycle, half a warp per cycle, and a port takes one warp per cycle. The requirement (every slice at one quad per cycle while each gives four invocations or fewer and the eight together 16 or fewer) therefore needs up to 1.5 warps per cycle out of the west column (slices 0, 4 and 6) and up to 2 warps per cycle out of slices 2, 3, 5 and 7. With every port bit east of the line between the west column and the rest, at least 600 warp bits per cycle cross that line. The south channel carries 400 of them, so a second way out of the west column is needed.
 
-Each slice's warp output is captured in a register at its pins (``srs_top_capture``), whose ready leaves a flop, so that a port's decision never reaches into a slice in the same cycle. The two ports choose among the eight capture registers directly, with no register stage between:
+Sources and ways
+~~~~~~~~~~~~~~~~
 
-======  ==========================  ==================================================
-Port    Slices                      Way to the port
-======  ==========================  ==================================================
-0       0, 4, 6 (own)               4 and 6 meet above slice 0 and come down over it
-1       2, 3, 5, 7 (own)            5 and 7 meet above slice 1 and come down over it
-either  1                           at its own slice, between the ports
-======  ==========================  ==================================================
+The floorplan gives the merge six sources: slice 0, the pre-select A of slices 4 and 6 above slice 0, slice 1, the pre-select B of slices 5 and 7 above slice 1, and slices 2 and 3. A and B each pass one warp per cycle, of either slice of their pair.
 
-Each port takes one warp per cycle and serves four turns, port 0 slices 0, 4 or 6, 1, 4 or 6, and port 1 slices 2, 5 or 7, 3, 5 or 7, so that when all wait each of slices 0 to 3 gets a quarter of its port and each slice of a pair an eighth. A slice that sends back to back (the ports took its previous warp two cycles before) goes first while no warp has waited 7 cycles, and within a rank the next turn after the last one taken goes first. Once a warp has waited 7 cycles the ports are oversubscribed, and the turns alone share them out. Slice 1 goes to port 1 when port 1 has no own slice to serve, else to port 0 when port 0 has none, so neither port stands idle while slice 1 waits. Otherwise it takes port 1 only when it ranks above port 1's best own slice, and else waits for its turn at port 0. Taking port 1 whenever it ranked higher held slice 3 at 0.92 quads a cycle in a load inside the limits, while port 0 had room. A warp that waits is taken within 16 cycles while the ports are ready, so no slice starves when the ports are oversubscribed.
+======  =================  ===========================================================
+Source  Port 0             Port 1
+======  =================  ===========================================================
+0       yes                no
+A       yes                by the link, two cycles later
+1       yes                yes
+B       yes                yes
+2, 3    no                 yes
+======  =================  ===========================================================
 
-Slices 4 and 6 meet in one select above slice 0, and slices 5 and 7 in one above slice 1, whose select lines come from the capture valid flops and a preference flop. Of each pair only one slice can be taken in a cycle, which costs nothing, because both lie on one port. Two streams of 400 bits over slice 0 or slice 1 left global routing 23,000 tracks over its reserve, 150% at the foot of slice 0 (run t15), so each of those slices carries one.
+- Port 0 takes slice 1 or B through one select at slice 1 (``u_west_select``), whose output runs west to port 0's bits under slice 0 as slice 1's warp alone did before. The south channel's wires per cut do not change, and the bin under slice 1 gains 400 select cells.
+- Port 1 takes slice 1 or B through a second select at slice 1 (``u_shared_select``), so slice 1 and B can leave on the two ports in one cycle.
+- The link carries one warp of A to port 1 in two beats on 200 wires. A launch register of 400 flops next to A takes the warp, a select of 200 cells puts its low half and then its high half on the wires, and a register of 200 flops at port 1 holds the first beat. Port 1 takes the warp from that register and the wires in the cycle after the second beat is on them. The launch register takes a new warp on the edge on which port 1 takes its last one, so the link carries half a warp per cycle.
 
-A first version made slices 1, 5 and 7 shared between the ports and chose both ports together from four ways to fill them. Its review found loads inside the limits that it served below one quad per cycle, and with slices 5 and 7 behind one select it left a port idle at the two-invocation stream (slices 5 and 7 at half their rate). Slice 1 alone is shared now.
+With these ways every load inside the requirement has room. In every cut of the graph of sources and ports the demand is at most the capacity, for example slices 0, 4 and 6 at 12 invocations with slice 2 at 4: port 0 takes one warp per cycle of the column, the link half a warp, and port 1 the link's half and slice 2's half.
 
-A capture register takes a new warp in the cycle after its warp left, so it passes at most one warp every other cycle, which is the rate of a slice at four invocations a quad. Such a slice keeps its rate only when its warp leaves in the first cycle that it waits. The back-to-back class gives it that cycle, and two such slices on one port fall into alternate cycles after one collision.
+Choice
+~~~~~~
 
-Port 0's output and skid registers are split by bit: seven bits in ten stand under slice 0 and the rest under slice 1, each under the warp pin of the same bit and each output pin on M5 under its register. Port 1's put six bits in ten under slice 2 and the rest under slice 3: all of them under slice 2 filled its bins to 86% in a placement trial. The selects are cut to match:
+The choice is made one cycle ahead, from flops (``srs_top_arbiter``). In cycle c it looks at the capture registers' valid flops, leaves out those whose warp leaves at the next edge, and picks what each port and the link take at edge c+2. The picks are registered at edge c+1 and drive every select of 400 bits from flops. The registered pick of a slice also sets its capture register's ready flop, so the capture register takes the slice's next warp on the edge on which its held warp leaves. A capture register then passes one warp every other cycle, each warp waiting one cycle, which keeps a slice at four invocations a quad at its rate. A second entry per capture register would add 3,208 flops, 775 per chain on the top's fixed scan ports against the limit of 700, and would let a slice on heavy quads take more than its share of port 0. It is not used.
 
-- Port 0: a 2:1 select of slices 4 and 6 above slice 0, a 2:1 select of slice 0 and that stream under slice 0, and an OR with the shared stream under the bit's register.
-- Slice 1 to port 0: an AND-OR with the column's stream under the bit's register.
-- Port 1: a 2:1 select of slices 5 and 7 above slice 1, a 2:1 select of slice 1 and that stream under slice 1, a 2:1 select of slice 2 and that stream under slice 2, and an AND-OR with slice 3's warp under the register.
+- The ports are work-conserving: neither stays idle while a warp that it can take directly waits, except for the second slice of a pair whose partner leaves in that cycle.
+- A slice whose warp left two cycles before sends back to back and goes first, while no warp has waited 7 cycles. Within a rank the next turn after the last one taken goes first (port 0: slice 0, A, slice 1, B; port 1: slice 2, B, slice 3, slice 1).
+- Where one source of slice 1 and B is first at both ports, it goes to the port whose second candidate ranks lower, so both ports stay busy.
+- The link is not work-conserving. A launch claims port 1 two cycles later and is made only when A waits, A is not sent to port 0 (or port 0 has another candidate), the launch register is free at the next edge, and port 1's pick in this cycle does not send back to back. The arriving warp goes first at port 1. Taking the link whenever it is free would crowd out slices 2 and 3 (slices 0, 4, 6, 2 and 3 at 4, 3, 1, 4 and 4 invocations offer port 1 1.125 warps per cycle).
+- Once a warp has waited 7 cycles, the ports are oversubscribed and the turns alone share them out. Every warp then leaves within 24 cycles while both ports are ready.
 
-The selects are the kit's AND-OR gates, one for each bit, instantiated so that synthesis keeps each as one cell that the floorplan can place beside its inputs. Only its output crosses to the port register, which fixes the wires per cut:
+Each port has an output and a skid register. A pick is registered only if its port will hold a free register at the next edge, which ``disp0_ready`` and ``disp1_ready`` decide in the same cycle on a short path outside the choice (ready, the output and skid valid flops, the registered pick, then an AND at each pick flop and capture ready flop). The ready inputs arrive 460 ps into the cycle, which leaves 404 ps for that AND and up to about 300 um of wire to the farthest ready flop, over slice 6's pins.
+
+Order
+~~~~~
+
+A slice's warps leave one port in the order in which they were closed, because each port takes them in that order and holds no more than two. A warp of slice 4 or 6 sent on the link leaves its capture register two cycles before the slice's next warp can leave on port 0, and the link's two cycles match that, so both are on their ports in the same cycle when port 1 takes the link's warp at once. Port 1 does so whenever its ready was high, so a slice's later warp overtakes an earlier one only after a cycle of low ready on the other port, as the interface allows.
+
+Timing
+~~~~~~
+
+The longest path of the choice runs from the valid flops through the pairs' candidates, the ranks, the two ports' picks, the link's claim and the ready qualifier to the pick flops and to the capture ready flops at the slices' pins: about 470 ps of logic and up to 220 ps of wire at the slow corner. It cannot see a warp that enters a capture register at the same edge (the slice's 500 ps output budget, up to 220 ps of wire to the valid flops and the choice exceed the 864 ps left after uncertainty), which the cycle of waiting above accounts for. The data path now starts at the pick flops: a select of 400 bits, the leg of up to 101.5 um and the port's register, about 450 ps. Each beat of the link crosses about 360 um of buffered wire, about 220 ps. A warp reaches its port one cycle later than before, and two cycles more on the link.
+
+Size
+~~~~
+
+The link adds 400 launch flops, 200 first-beat flops and 200 beat selects, B's way to port 0 400 selects and the link's input to port 1 400 gates, and the choice's pick flops about 30 flops. The top's gclk flops grow from 7,799 to about 8,430, about 560 on each of its fifteen chains, and the top stays inside its cell limit of 36,000.
+
+Placement of the merge
+~~~~~~~~~~~~~~~~~~~~~~
+
+Port 0's output and skid registers are split by bit: seven bits in ten stand under slice 0 and the rest under slice 1, each under the warp pin of the same bit and each output pin on M5 under its register. Port 1's put six bits in ten under slice 2 and the rest under slice 3. The selects are the kit's AND-OR gates, one for each bit, instantiated so that synthesis keeps each as one cell that the floorplan can place beside its inputs. Only its output crosses to the port register, which fixes the wires per cut:
 
 ===========  ===============================================  ===================
 Cut          Streams                                          Wires
 ===========  ===============================================  ===================
 slices 0, 1  port 0's column select east to the bits under    120 + 280 + control
-             slice 1, slice 1's warp west to the bits under
-             slice 0
+             slice 1, slice 1's or B's warp west to the bits
+             under slice 0
 slices 1, 2  port 1's stream from slices 1, 5 and 7 east         400 + control
 slices 2, 3  port 1's stream east to the bits under slice 3    160 + control
 ===========  ===============================================  ===================
 
-The bits of slice 3's warp that port 1 takes under slice 2 rise over slice 3, run west in the channel above the south arm and drop over slice 2, with a buffer at each turn, as in the first pass. Taking them along the south channel, with every other cut at 400 bits, left global routing 10,200 tracks over its reserve in that channel (run t16).
+The bits of slice 3's warp that port 1 takes under slice 2 rise over slice 3, run west in the channel above the south arm and drop over slice 2, with a buffer at each turn. Taking them along the south channel, with every other cut at 400 bits, left global routing 10,200 tracks over its reserve in that channel (run t16).
 
-The capture registers and the ports' output and skid registers are clocked through clock gates of the kit (``srs_clock_gate``), one for each register of 400 bits, enabled when the register loads. Their flops then need no hold select, which with the wide select trees is most of the logic of a port bin. ``test_mode`` opens the gates for scan.
+The capture registers, the ports' output and skid registers and the link's registers are clocked through clock gates of the kit (``srs_clock_gate``), one for each register, enabled when the register loads. Their flops then need no hold select. ``test_mode`` opens the gates for scan. The bins under slices 0 to 3 are held to about 70% of their rows after placement. The choice and the capture registers' valid flops stand at the foot of the channel between slices 1 and 2, while the capture registers' ready flops stay at the slices' pins.
 
-The bins under slices 0 to 3 are held to about 70% of their rows after placement: the first placement with the old split held 82% on average under slice 1 and up to 91%. The choice stands at the foot of the channel between slices 1 and 2, about 100 um from the middle of each port, and the capture registers' valid flops stand with it, because the choice reads them at the start of its cycle, while their ready flops stay at the slices' pins. The longest control path runs from those flops through the choice to the selects of 400 bits and the data leg of up to 101.5 um behind them: about 770 ps at the slow corner of the 889 ps period, estimated with 0.6 ps per um of buffered wire. The take of a shared slice ends at the valid and ready flops of its capture register.
+The link's route is chosen at global route between two ways, and the one whose global route ends with no overflow is kept:
 
-The way out of the west column (slices 0, 4 and 6) is port 0 alone, because the one stream across the cut between slices 0 and 1 goes west, and slices 2, 3, 5 and 7 reach port 1 alone. When one of those groups yields more than 8 invocations a cycle, its slices share their port and fall below one quad per cycle, even where the eight slices together stay within 16. A second way out of the west column, 200 wires east through the channel above slice 1, would share that channel with lane 0's 444 nets and end over its capacity. These loads are outside what the block sustains and are listed as a miss of the requirements.
+- a three-way split of about 67 wires through each horizontal channel of the west arm, up over slices 4 and 6 on M7 from the launch register, east to the spine, down the spine and over slice 2 or 3 on M7 to port 1, with the north channel's top row cleared first;
+- a corridor through the slice: a band about 6.4 um tall in which the slice keeps M4 and M6 free (about 100 tracks of each), open in the slice's abstract, so that the top routes the link across a slice on M4 and M6. Every slice carries the band, since there is one hardened slice.
 
 Slice port budgets
 ------------------
