@@ -56,5 +56,9 @@ for cell in placed:
     if cell.name != slice_top.name:
         cell.copy_tree(kit_cells[cell.name])
 
-layout.write(out)
+# The writer stamps every cell and the library with the time of writing. Those
+# stamps are left out, so that the same DEF always gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("gds: %s with %d cells under %s" % (out, layout.cells() - 1, top.name))
