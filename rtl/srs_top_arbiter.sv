@@ -1,172 +1,301 @@
-// Choice of both dispatch ports among the eight slices' capture registers.
+// Choice of both dispatch ports and the link, one cycle ahead, from flops.
 module srs_top_arbiter (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [7:0] held_valid,
-  input  logic [1:0] port_free,
-  output logic [7:0] take,
-  output logic [7:0] port0_pick,
-  output logic [7:0] port1_pick,
-  output logic [1:0] grant,
-  output logic       turn_6,      // slice 6, not 4, is the candidate of the west pair
-  output logic       turn_7       // slice 7, not 5, is the candidate of the upper pair
+  input  logic [7:0] backlog,       // the slice offered a further warp at the last edge
+  input  logic [1:0] room,          // port p has a free register for a pick registered now
+  input  logic       link_full,
+  output logic [7:0] leave,         // slice's held warp leaves at the next edge
+  output logic [7:0] leave_next,
+  output logic [3:0] port0_pick,    // slice 0, pair 4/6, slice 1, pair 5/7
+  output logic [4:0] port1_pick,    // slice 1, pair 5/7, slice 2, slice 3, link
+  output logic       launch,        // pair 4/6 to the link
+  output logic       turn_6,        // slice 6, not 4, is the one of its pair that leaves
+  output logic       turn_7         // slice 7, not 5, is the one of its pair that leaves
 );
 
-  logic [7:0][2:0] waited;        // cycles a held warp has waited, saturating
-  logic [7:0]      urgent;        // waited 7 cycles
-  logic [7:0]      taken_once;    // taken in the cycle before
-  logic [7:0]      taken_twice;   // taken two cycles before
-  logic [7:0]      back_to_back;
+  // SOURCES
+  // Bit order of the six sources that the ports choose among.
+  localparam int S0 = 0;
+  localparam int PAIR_A = 1;        // slices 4 and 6
+  localparam int S1 = 2;
+  localparam int PAIR_B = 3;        // slices 5 and 7
+  localparam int S2 = 4;
+  localparam int S3 = 5;
+
+  // Inside the load limits no warp waits more than 3 cycles, so a wait of 4 marks
+  // oversubscribed ports, where only age and turns share them out.
+  localparam int URGENT = 4;
+
+  // A slice that sends back to back goes first, and a warp that has waited AGED
+  // cycles ranks with it. Within a rank the oldest warp goes first.
+  localparam int AGED = 7;
+
+  logic [7:0][2:0] waited;          // cycles a held warp has waited, saturating
+  logic [7:0]      urgent;          // waited URGENT cycles or more
+  logic [7:0]      left;            // a warp of the slice left at the last edge
+  logic            any_waiting;     // a warp had waited URGENT cycles at the last edge
   logic [7:0]      eligible;
+  logic [7:0]      ranked;
   logic            prefer_6;
   logic            prefer_7;
-  logic            any_waiting;   // a warp waited 7 cycles at the last edge
+  logic [2:0]      turn;            // slice that goes first among equal keys
+  logic            arrive;          // port 1 takes the link's warp at the next edge
+
+  assign eligible = held_valid & ~leave;
+
+  // A slice whose warp left at the last edge and that holds its next one already
+  // sends back to back, and keeps its rate only if this warp leaves at once.
+  assign ranked = left & ~urgent & {8{!any_waiting}};
 
   // PAIRS
-  // Slices 4 and 6 meet in one select above slice 0, and 5 and 7 in one above slice
-  // 1, whose selects come from the capture valid flops and a preference flop, so
-  // that the data leave them early. Of each pair only the candidate can be taken:
-  // the one that sends back to back if the other does not and the ports are not
-  // oversubscribed, else the preferred one if it holds a warp, else the other. The
-  // preference turns to the other slice when the candidate is taken.
-  logic lead_6;   // 6 sends back to back and 4 does not, while no warp waits long
-  logic lead_4;
-  logic lead_7;
-  logic lead_5;
+  logic candidate_6;
+  logic candidate_7;
 
-  assign lead_6 = !any_waiting && taken_twice[6] && !taken_twice[4];
-  assign lead_4 = !any_waiting && taken_twice[4] && !taken_twice[6];
-  assign lead_7 = !any_waiting && taken_twice[7] && !taken_twice[5];
-  assign lead_5 = !any_waiting && taken_twice[5] && !taken_twice[7];
-  assign turn_6 = held_valid[6] && (!held_valid[4] || lead_6 || (prefer_6 && !lead_4));
-  assign turn_7 = held_valid[7] && (!held_valid[5] || lead_7 || (prefer_7 && !lead_5));
-  assign eligible = held_valid & {turn_7, turn_6, !turn_7, !turn_6, 4'b1111};
+  logic [3:0] pair_age [4:7];
 
-  // CLASSES
-  // A slice whose previous warp left two cycles before sends back to back, and its
-  // capture register keeps four invocations a quad flowing only if its warp leaves
-  // at once, so it goes first. Once any warp has waited 7 cycles the ports are
-  // oversubscribed, and then the turns alone share them out evenly. That state is
-  // taken from a flop, a cycle late, to keep the choice short.
+  // Within a pair a slice that sends back to back leads, unless its partner has
+  // waited two cycles, so a heavy slice keeps its rate and the other one its share.
+  for (genvar slice = 4; slice < 8; slice++) begin : g_pair_age
+    assign pair_age[slice] = {ranked[slice] && waited[slice ^ 2] < 3'd2, waited[slice]};
+  end
 
-  assign back_to_back = taken_twice & ~urgent;
+  assign candidate_6 = eligible[6] &&
+    (!eligible[4] || pair_age[6] > pair_age[4] || (pair_age[6] == pair_age[4] && prefer_6));
+  assign candidate_7 = eligible[7] &&
+    (!eligible[5] || pair_age[7] > pair_age[5] || (pair_age[7] == pair_age[5] && prefer_7));
 
-  function automatic logic rank(input int slice);
-    return back_to_back[slice] && !any_waiting;
-  endfunction
+  // ORDER
+  // Every pair of slices is compared at once, and the pairs' candidates pick their
+  // rows afterwards, so the order costs one comparison of depth. A slice that sends
+  // back to back and a warp that has waited AGED cycles form the first class, then
+  // the oldest warp goes first, and among equal keys the slice nearest after turn.
+  logic [7:0][5:0] key;
+  logic [7:0][7:0] ahead;           // slice i goes before slice j
 
-  // SLICE 1 TO PORT 1
-  // Slice 1 leaves on either port. Port 1 takes it when it has none of its own
-  // slices to serve, so that port 1 does not stand idle while slice 1 waits. Port 0
-  // takes it when port 0 has none of its own. Otherwise port 1 takes it only when it
-  // ranks above port 1's best own slice, and else it has its turns at port 0: taking
-  // port 1 whenever it ranked higher held a slice of port 1 at 0.92 quads a cycle
-  // while port 0 had room.
-  logic [7:0] own1_pick;
-  logic       own1_rank;
-  logic [1:0] start1;
-  logic [1:0] slot1;
-  logic       one_to_port1;
-
-  // Each port serves four turns: port 0 slices 0, 4 or 6, 1, 4 or 6; port 1 slices
-  // 2, 5 or 7, 3, 5 or 7. So when all wait, each slice gets a quarter of its port.
-  // The best ranked slice goes first, and within a rank the next turn after the last
-  // one taken.
-  function automatic int turn_slice(input int port, input int turn);
-    if (port == 0) begin
-      return turn == 0 ? 0 : turn == 2 ? 1 : turn_6 ? 6 : 4;
-    end
-    return turn == 0 ? 2 : turn == 2 ? 3 : turn_7 ? 7 : 5;
-  endfunction
+  for (genvar slice = 0; slice < 8; slice++) begin : g_key
+    assign key[slice] = {backlog[slice], ranked[slice] || waited[slice] >= 3'(AGED), waited[slice], ranked[slice]};
+  end
 
   always_comb begin
-    int slice;
-    logic [1:0] turn;
-    own1_pick = '0;
-    own1_rank = '0;
-    slot1 = '0;
-    for (int step = 3; step >= 0; step--) begin
-      turn = start1 + 2'(step);
-      slice = turn_slice(1, int'(turn));
-      if (eligible[slice] && port_free[1] && (own1_pick == '0 || rank(slice) >= own1_rank)) begin
-        own1_pick = 8'(1) << slice;
-        own1_rank = rank(slice);
-        slot1 = turn;
+    for (int first = 0; first < 8; first++) begin
+      for (int second = 0; second < 8; second++) begin
+        ahead[first][second] = key[first] > key[second] ||
+          (key[first] == key[second] && 3'(first - int'(turn)) < 3'(second - int'(turn)));
       end
     end
   end
 
-  logic port0_open;   // port 0 is ready and none of its own slices holds a warp
+  function automatic int source_slice(input int source, input logic high_a, input logic high_b);
+    case (source)
+      S0:      return 0;
+      PAIR_A:  return high_a ? 6 : 4;
+      S1:      return 1;
+      PAIR_B:  return high_b ? 7 : 5;
+      S2:      return 2;
+      default: return 3;
+    endcase
+  endfunction
 
-  assign port0_open = port_free[0] && !(eligible[0] || eligible[4] || eligible[6]);
-  assign one_to_port1 = eligible[1] && port_free[1] &&
-    (own1_pick == '0 || (rank(1) > own1_rank && !port0_open));
+  logic [5:0]      source_valid;
+  logic [5:0]      source_rank;
+  logic [5:0][5:0] precedes;        // source i goes before source j
 
-  // PORT 0
-  logic [7:0] own0_pick;
-  logic       own0_rank;
-  logic [1:0] start0;
-  logic [1:0] slot0;
+  assign source_valid = {eligible[3], eligible[2], eligible[5] || eligible[7], eligible[1],
+                         eligible[4] || eligible[6], eligible[0]};
+  assign source_rank = {ranked[3], ranked[2], candidate_7 ? ranked[7] : ranked[5], ranked[1],
+                        candidate_6 ? ranked[6] : ranked[4], ranked[0]};
 
   always_comb begin
-    int slice;
-    logic [1:0] turn;
-    own0_pick = '0;
-    own0_rank = '0;
-    slot0 = '0;
-    for (int step = 3; step >= 0; step--) begin
-      turn = start0 + 2'(step);
-      slice = turn_slice(0, int'(turn));
-      if (eligible[slice] && port_free[0] && !(slice == 1 && one_to_port1) &&
-          (own0_pick == '0 || rank(slice) >= own0_rank)) begin
-        own0_pick = 8'(1) << slice;
-        own0_rank = rank(slice);
-        slot0 = turn;
+    for (int first = 0; first < 6; first++) begin
+      for (int second = 0; second < 6; second++) begin
+        precedes[first][second] = ahead[source_slice(first, candidate_6, candidate_7)]
+                                     [source_slice(second, candidate_6, candidate_7)];
       end
     end
   end
 
-  assign port0_pick = own0_pick;
-  assign port1_pick = one_to_port1 ? 8'b0000_0010 : own1_pick;
-  assign take = port0_pick | port1_pick;
-  assign grant = {|port1_pick, |port0_pick};
+  // First of a set of sources in that order, as one-hot.
+  function automatic logic [5:0] first_of(input logic [5:0] valid, input logic [5:0][5:0] order);
+    logic [5:0] result;
+    for (int source = 0; source < 6; source++) begin
+      result[source] = valid[source];
+      for (int other = 0; other < 6; other++) begin
+        if (other != source && valid[other] && !order[source][other]) begin
+          result[source] = 1'b0;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // Second of a set of sources in that order, as one-hot: exactly one other source
+  // of the set goes before it. It is found beside the first, not after it.
+  function automatic logic [5:0] second_of(input logic [5:0] valid, input logic [5:0][5:0] order);
+    logic [5:0] result;
+    for (int source = 0; source < 6; source++) begin
+      result[source] = 1'b0;
+      for (int leader = 0; leader < 6; leader++) begin
+        if (leader != source) begin
+          logic only;
+          only = valid[source] && valid[leader] && order[leader][source];
+          for (int other = 0; other < 6; other++) begin
+            if (other != source && other != leader && valid[other] && order[other][source]) begin
+              only = 1'b0;
+            end
+          end
+          result[source] = result[source] || only;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // PORTS
+  // Port 0 reaches slice 0, pair 4/6, slice 1 and pair 5/7, port 1 slice 1, pair
+  // 5/7, slices 2 and 3. A warp that arrives on the link goes first at port 1.
+  // Where slice 1 or pair 5/7 comes first at both ports, it takes the port whose
+  // next candidate comes later, so that both ports stay busy.
+  localparam logic [5:0] PORT0_SOURCES = 6'b001111;
+  localparam logic [5:0] PORT1_SOURCES = 6'b111100;
+
+  logic       claim;
+  logic [5:0] valid0;
+  logic [5:0] valid1;
+  logic [5:0] best0;
+  logic [5:0] best1;
+  logic [5:0] other0;
+  logic [5:0] other1;
+  logic [5:0] pick0;
+  logic [5:0] pick1;
+  logic       other0_before_other1;
+
+  assign arrive = port1_pick[4];
+  assign claim = link_full && !arrive;
+  assign valid0 = source_valid & PORT0_SOURCES;
+  assign valid1 = claim ? '0 : source_valid & PORT1_SOURCES;
+  assign best0 = first_of(valid0, precedes);
+  assign best1 = first_of(valid1, precedes);
+  assign other0 = second_of(valid0, precedes);
+  assign other1 = second_of(valid1, precedes);
+
+  always_comb begin
+    other0_before_other1 = 1'b0;
+    for (int first = 0; first < 6; first++) begin
+      for (int second = 0; second < 6; second++) begin
+        if (other0[first] && other1[second] && precedes[first][second]) begin
+          other0_before_other1 = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pick0 = best0;
+    pick1 = best1;
+    if (|(best0 & best1)) begin
+      if (other1 != '0 && (other0 == '0 || !other0_before_other1)) begin
+        pick1 = other1;
+      end else if (other0 != '0) begin
+        pick0 = other0;
+      end else begin
+        pick1 = '0;
+      end
+    end
+  end
+
+  // LINK
+  // A launch claims port 1 two cycles later, so it is made only in a cycle in which
+  // port 1 has nothing else to take: no slice that it reaches directly waits, or it
+  // takes a warp off the link. Pair 4/6 then takes port 0 when nothing else would,
+  // and otherwise the link. Port 1 then picks nothing, so port 0's pick is its
+  // first candidate, and the link's choice is found beside the ports' choice.
+  logic       link_open;
+  logic [5:0] instead0;
+  logic       to_link;
+  logic [5:0] final0;
+  logic       launch_pick;
+
+  assign link_open = !launch && valid1 == '0 && source_valid[PAIR_A];
+  assign instead0 = first_of(valid0 & ~(6'(1) << PAIR_A), precedes);
+  assign to_link = link_open && best0[PAIR_A] && instead0 != '0;
+  assign launch_pick = link_open && (!best0[PAIR_A] || instead0 != '0);
+  assign final0 = to_link ? instead0 : pick0;
+
+  // COMMIT
+  // A pick is registered only where its port or the link will have room, which the
+  // ports' ready inputs decide late in the cycle, so room enters last, as an AND in
+  // front of each pick flop and each capture register's ready flop. The pairs'
+  // select and preference flops follow the pick itself, which is harmless where
+  // the pick is not taken.
+  logic [7:0] want0;                // slices that port 0 picks, before room
+  logic [7:0] want1;
+  logic [7:0] want_link;
+  logic       link_room;
+  logic       commit0;
+  logic       commit1;
+  logic       commit_link;
+  logic       pair_a_pick;
+  logic       pair_b_pick;
+
+  assign pair_a_pick = final0[PAIR_A] || launch_pick;
+  assign pair_b_pick = final0[PAIR_B] || pick1[PAIR_B];
+
+  assign want0 = {final0[PAIR_B] && candidate_7, final0[PAIR_A] && candidate_6,
+                  final0[PAIR_B] && !candidate_7, final0[PAIR_A] && !candidate_6,
+                  2'b00, final0[S1], final0[S0]};
+  assign want1 = {pick1[PAIR_B] && candidate_7, 1'b0, pick1[PAIR_B] && !candidate_7, 1'b0,
+                  pick1[S3], pick1[S2], pick1[S1], 1'b0};
+  assign want_link = {1'b0, launch_pick && candidate_6, 1'b0, launch_pick && !candidate_6, 4'b0000};
+
+  assign link_room = !link_full || arrive || room[1];
+  assign commit0 = room[0] && final0 != '0;
+  assign commit1 = room[1] && (claim || pick1 != '0);
+  assign commit_link = launch_pick && link_room;
+  assign leave_next = (want0 & {8{room[0]}}) | (want1 & {8{room[1]}}) | (want_link & {8{link_room}});
 
   // STATE
+  logic [7:0][2:0] waited_more;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_waited
+    assign waited_more[slice] = waited[slice] == 3'd7 ? 3'd7 : waited[slice] + 3'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      leave <= '0;
+      left <= '0;
       waited <= '0;
       urgent <= '0;
       any_waiting <= 1'b0;
-      taken_once <= '0;
-      taken_twice <= '0;
+      port0_pick <= '0;
+      port1_pick <= '0;
+      launch <= 1'b0;
+      turn_6 <= 1'b0;
+      turn_7 <= 1'b0;
       prefer_6 <= 1'b0;
       prefer_7 <= 1'b0;
-      start0 <= 2'd0;
-      start1 <= 2'd0;
+      turn <= 3'd0;
     end else begin
+      leave <= leave_next;
+      left <= leave;
       for (int slice = 0; slice < 8; slice++) begin
-        if (!held_valid[slice] || take[slice]) begin
-          waited[slice] <= 3'd0;
-          urgent[slice] <= 1'b0;
-        end else if (!urgent[slice]) begin
-          waited[slice] <= waited[slice] + 3'd1;
-          urgent[slice] <= waited[slice] == 3'd6;
-        end
+        waited[slice] <= eligible[slice] && !leave_next[slice] ? waited_more[slice] : 3'd0;
+        urgent[slice] <= eligible[slice] && !leave_next[slice] && waited[slice] >= 3'(URGENT - 1);
       end
-      any_waiting <= |(held_valid & urgent & ~take);
-      taken_once <= take;
-      taken_twice <= taken_once;
-      if (take[4] || take[6]) begin
-        prefer_6 <= take[4];
+      any_waiting <= |(eligible & urgent);
+      turn <= turn + 3'd3;
+      port0_pick <= {4{commit0}} & final0[3:0];
+      port1_pick <= {5{commit1}} & (claim ? 5'b10000 : {1'b0, pick1[S3], pick1[S2], pick1[PAIR_B], pick1[S1]});
+      launch <= commit_link;
+      if (pair_a_pick) begin
+        turn_6 <= candidate_6;
+        prefer_6 <= !candidate_6;
       end
-      if (take[5] || take[7]) begin
-        prefer_7 <= take[5];
-      end
-      if (|port0_pick) begin
-        start0 <= slot0 + 2'd1;
-      end
-      if (|own1_pick && !one_to_port1) begin
-        start1 <= slot1 + 2'd1;
+      if (pair_b_pick) begin
+        turn_7 <= candidate_7;
+        prefer_7 <= !candidate_7;
       end
     end
   end

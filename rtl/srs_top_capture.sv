@@ -7,26 +7,30 @@ module srs_top_capture (
   input  logic [399:0] in_data,
   output logic         in_ready,
   output logic         out_valid,
+  output logic         backlog,      // the slice offered a further warp at the last edge
   output logic [399:0] out_data,
-  input  logic         out_take
+  input  logic         leave,        // the held warp leaves at the next edge
+  input  logic         leave_next    // the choice has picked the held warp to leave after the next edge
 );
 
   logic load;
   logic valid_next;
   logic data_clk;
 
-  // The slice sees a registered ready, so the register takes a warp only when it
-  // is empty, at most one every other cycle.
+  // A pick of the held warp raises ready one cycle ahead, so the next warp is taken
+  // on the edge on which the held one leaves.
   assign load = in_valid && in_ready;
-  assign valid_next = load || (out_valid && !out_take);
+  assign valid_next = load || (out_valid && !leave);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       in_ready <= 1'b0;
+      backlog <= 1'b0;
     end else begin
+      backlog <= in_valid && !in_ready;
       out_valid <= valid_next;
-      in_ready <= !valid_next;
+      in_ready <= !valid_next || leave_next;
     end
   end
 

@@ -1,4 +1,4 @@
-// Capture registers of the eight slices and the two dispatch ports.
+// Capture registers of the eight slices, the link and the two dispatch ports.
 module srs_top_dispatch (
   input  logic                clk,
   input  logic                rst_n,
@@ -16,33 +16,35 @@ module srs_top_dispatch (
 );
 
   logic [7:0]          held_valid;
+  logic [7:0]          backlog;
   logic [7:0][399:0]   held_data;
-  logic [7:0]          take;
-  logic [7:0]          port0_pick;
-  logic [7:0]          port1_pick;
-  logic [1:0]          grant;
+  logic [7:0]          leave;
+  logic [7:0]          leave_next;
+  logic [3:0]          port0_pick;
+  logic [4:0]          port1_pick;
+  logic                launch;
   logic                turn_6;
   logic                turn_7;
-  logic [1:0]          port_free;
+  logic [1:0]          room;
   logic [1:0]          port_empty;
-  logic [399:0]        column_data;
-  logic [399:0]        shared_data;
-  logic [399:0]        near_data;
-  logic [399:0]        port0_data;
-  logic [399:0]        port1_data;
+  logic                link_full;
+  logic                link_second;
+  logic [399:0]        link_data;
 
   // CAPTURE REGISTERS
   for (genvar slice = 0; slice < 8; slice++) begin : g_source
     srs_top_capture u_capture (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_mode (test_mode),
-      .in_valid  (warp_valid[slice]),
-      .in_data   (warp_data[slice]),
-      .in_ready  (warp_ready[slice]),
-      .out_valid (held_valid[slice]),
-      .out_data  (held_data[slice]),
-      .out_take  (take[slice])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .in_valid   (warp_valid[slice]),
+      .in_data    (warp_data[slice]),
+      .in_ready   (warp_ready[slice]),
+      .out_valid  (held_valid[slice]),
+      .backlog    (backlog[slice]),
+      .out_data   (held_data[slice]),
+      .leave      (leave[slice]),
+      .leave_next (leave_next[slice])
     );
   end
 
@@ -51,67 +53,92 @@ module srs_top_dispatch (
     .clk        (clk),
     .rst_n      (rst_n),
     .held_valid (held_valid),
-    .port_free  (port_free),
-    .take       (take),
+    .backlog    (backlog),
+    .room       (room),
+    .link_full  (link_full),
+    .leave      (leave),
+    .leave_next (leave_next),
     .port0_pick (port0_pick),
     .port1_pick (port1_pick),
-    .grant      (grant),
+    .launch     (launch),
     .turn_6     (turn_6),
     .turn_7     (turn_7)
   );
 
   // SELECTS
-  // A select whose inputs are not picked gives 0, so the last level is an OR. The
-  // warps of slices 4 and 6 meet above slice 0, and those of 5 and 7 above slice 1,
-  // so that one stream of 400 bits crosses each of those slices. Those two selects
-  // take the candidate of their pair from flops.
+  // Every select line leaves a pick flop of the choice. A select whose inputs are
+  // not picked gives 0, so the last level is an OR. The warps of slices 4 and 6 meet
+  // above slice 0, and those of 5 and 7 above slice 1, so that one stream of 400
+  // bits crosses each of those slices.
+  logic [399:0] pair_a_data;
+  logic [399:0] pair_b_data;
+  logic [399:0] column_data;
   logic [399:0] west_data;
-  logic [399:0] upper_data;
-  logic         upper_pick1;
+  logic [399:0] shared_data;
+  logic [399:0] near_data;
+  logic [399:0] port0_data;
+  logic [399:0] port1_data;
 
-  assign upper_pick1 = port1_pick[5] || port1_pick[7];
-
-  srs_top_select u_west_select (
+  srs_top_select u_pair_a_select (
     .data   ({held_data[6], held_data[4]}),
     .select ({turn_6, !turn_6}),
-    .result (west_data)
+    .result (pair_a_data)
   );
 
-  srs_top_select u_upper_select (
+  srs_top_select u_pair_b_select (
     .data   ({held_data[7], held_data[5]}),
     .select ({turn_7, !turn_7}),
-    .result (upper_data)
+    .result (pair_b_data)
   );
 
   srs_top_select u_column_select (
-    .data   ({west_data, held_data[0]}),
-    .select ({port0_pick[6] || port0_pick[4], port0_pick[0]}),
+    .data   ({pair_a_data, held_data[0]}),
+    .select ({port0_pick[1], port0_pick[0]}),
     .result (column_data)
   );
 
+  srs_top_select u_west_select (
+    .data   ({pair_b_data, held_data[1]}),
+    .select ({port0_pick[3], port0_pick[2]}),
+    .result (west_data)
+  );
+
   srs_top_select u_shared_select (
-    .data   ({upper_data, held_data[1]}),
-    .select ({upper_pick1, port1_pick[1]}),
+    .data   ({pair_b_data, held_data[1]}),
+    .select ({port1_pick[1], port1_pick[0]}),
     .result (shared_data)
   );
 
   srs_top_select u_near_select (
     .data   ({shared_data, held_data[2]}),
-    .select ({|(port1_pick & 8'b1010_0010), port1_pick[2]}),
+    .select ({port1_pick[1] || port1_pick[0], port1_pick[2]}),
     .result (near_data)
   );
 
-  assign port0_data = column_data | (held_data[1] & {400{port0_pick[1]}});
-  assign port1_data = near_data | (held_data[3] & {400{port1_pick[3]}});
+  assign port0_data = column_data | west_data;
+  assign port1_data = near_data | (held_data[3] & {400{port1_pick[3]}}) | (link_data & {400{port1_pick[4]}});
+
+  // LINK
+  srs_top_link u_link (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .launch      (launch),
+    .in_data     (pair_a_data),
+    .arrive      (port1_pick[4]),
+    .link_full   (link_full),
+    .link_second (link_second),
+    .out_data    (link_data)
+  );
 
   // PORTS
   srs_top_port u_port0 (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .grant      (grant[0]),
+    .grant      (|port0_pick),
     .grant_data (port0_data),
-    .free       (port_free[0]),
+    .room       (room[0]),
     .disp_valid (disp0_valid),
     .disp_data  (disp0_data),
     .disp_ready (disp0_ready),
@@ -122,15 +149,15 @@ module srs_top_dispatch (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .grant      (grant[1]),
+    .grant      (|port1_pick),
     .grant_data (port1_data),
-    .free       (port_free[1]),
+    .room       (room[1]),
     .disp_valid (disp1_valid),
     .disp_data  (disp1_data),
     .disp_ready (disp1_ready),
     .empty      (port_empty[1])
   );
 
-  assign empty = !(|held_valid) && &port_empty;
+  assign empty = !(|held_valid) && &port_empty && !link_full && !launch;
 
 endmodule

@@ -5,7 +5,7 @@ module srs_top_port (
   input  logic         test_mode,
   input  logic         grant,
   input  logic [399:0] grant_data,
-  output logic         free,
+  output logic         room,       // a grant registered at the next edge finds a free register
   output logic         disp_valid,
   output logic [399:0] disp_data,
   input  logic         disp_ready,
@@ -16,10 +16,12 @@ module srs_top_port (
   logic [399:0] skid_data;
   logic         out_free;
 
-  // disp_ready only reaches the output register, because the choice looks at
-  // the skid register alone.
-  assign free = !skid_valid;
+  // A grant arrives one cycle after its pick is registered, so room looks one edge
+  // ahead: the skid register is empty after the next edge unless the output
+  // register stalls while the skid register or a grant holds a warp. disp_ready
+  // reaches only this qualifier and the output register, never the choice itself.
   assign out_free = !disp_valid || disp_ready;
+  assign room = out_free || !(skid_valid || grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,7 +1,8 @@
 # DISPATCH CHOICE
 ARBITER_DIR ?= build/arbiter
 ARBITER_BENCH := tests/arbiter/srs_arbiter_tb.sv
-ARBITER_FILES := rtl/srs_clock_gate.sv rtl/srs_top_capture.sv rtl/srs_top_arbiter.sv $(ARBITER_BENCH)
+ARBITER_FILES := rtl/srs_clock_gate.sv rtl/srs_top_select.sv rtl/srs_top_capture.sv rtl/srs_top_port.sv \
+  rtl/srs_top_link.sv rtl/srs_top_arbiter.sv rtl/srs_top_dispatch.sv $(ARBITER_BENCH)
 
 .PHONY: arbiter-sim arbiter-sim-bad
 
@@ -11,11 +12,11 @@ arbiter-sim:
 	grep '^ARBITER PASS$$' $(ARBITER_DIR)/arbiter.log
 
 # BAD INPUTS
-# Copies of the arbiter in which slice 7 never leads its pair (mutant 93 of the
-# sign-off's draw on 2f98af4) and in which slice 6 never does. Each must fail.
-ARBITER_BAD := arbiter-bad-lead-7 arbiter-bad-lead-6
-arbiter-bad-lead-7: ARBITER_EDIT := s/assign lead_7 = !any_waiting/assign lead_7 = !1'b1/
-arbiter-bad-lead-6: ARBITER_EDIT := s/assign lead_6 = !any_waiting/assign lead_6 = !1'b1/
+# Copies of the arbiter in which the link never opens, and in which no slice ranks
+# as sending back to back. Each must fail.
+ARBITER_BAD := arbiter-bad-link arbiter-bad-rank
+arbiter-bad-link: ARBITER_EDIT := s/assign link_open = !launch/assign link_open = 1'b0 \&\& !launch/
+arbiter-bad-rank: ARBITER_EDIT := s/assign ranked = left/assign ranked = 8'b0 \& left/
 
 .PHONY: $(ARBITER_BAD)
 arbiter-sim-bad: $(ARBITER_BAD)
@@ -24,9 +25,9 @@ $(ARBITER_BAD): arbiter-bad-%:
 	mkdir -p $(ARBITER_DIR)/$*
 	sed "$(ARBITER_EDIT)" rtl/srs_top_arbiter.sv > $(ARBITER_DIR)/$*/srs_top_arbiter.sv
 	! cmp -s rtl/srs_top_arbiter.sv $(ARBITER_DIR)/$*/srs_top_arbiter.sv
-	if $(call sim_bench,srs_arbiter_tb,$(ARBITER_DIR)/$*/arbiter.log,rtl/srs_clock_gate.sv \
-	    rtl/srs_top_capture.sv $(ARBITER_DIR)/$*/srs_top_arbiter.sv $(ARBITER_BENCH)) \
+	if $(call sim_bench,srs_arbiter_tb,$(ARBITER_DIR)/$*/arbiter.log,$(filter-out rtl/srs_top_arbiter.sv,$(ARBITER_FILES)) \
+	    $(ARBITER_DIR)/$*/srs_top_arbiter.sv) \
 	    && grep -q '^ARBITER PASS$$' $(ARBITER_DIR)/$*/arbiter.log; then \
-	  echo "$@: the changed lead was not found"; exit 1; \
+	  echo "$@: the changed arbiter was not found"; exit 1; \
 	fi
 	grep -m 1 '^ARBITER FAIL' $(ARBITER_DIR)/$*/arbiter.log
