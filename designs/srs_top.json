@@ -16,6 +16,7 @@
     "rtl/srs_top_credit.sv",
     "rtl/srs_top_dispatch.sv",
     "rtl/srs_top_edge.sv",
+    "rtl/srs_top_link.sv",
     "rtl/srs_top_port.sv",
     "rtl/srs_top_power.sv",
     "rtl/srs_top_regs.sv",
@@ -67,14 +68,14 @@
       "+test=light",
       "+test=two_inv",
       "+test=sixteen",
-      "+test=promote",
-      "+test=backpressure",
       "+test=regs",
-      "+test=reset",
       "+test=power",
-      "+test=order",
       "+test=random +seed=7",
-      "+test=dispatch +seed=11"
+      "+test=dispatch +seed=11",
+      "+test=dispatch +seed=23",
+      "+test=dispatch +seed=37",
+      "+test=dispatch +seed=51",
+      "+test=dispatch +seed=64"
     ]
   },
   "spec": "doc/interface.rst",

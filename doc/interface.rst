@@ -140,7 +140,7 @@ A warp handed over at edge t is on a port (``dispN_valid`` high with its data) a
 
 The warps of one slice that leave on one port leave in the order in which they were closed. The order between slices is free. A warp of a slice can leave on one port before an earlier warp of the same slice leaves on the other only if the other port's ready was low in some cycle after that earlier warp was handed over. While both ports are always ready every slice's warps therefore leave in the order in which they were closed, and two warps of one slice may leave in the same cycle on the two ports, the earlier one on port 1.
 
-Each port takes at most one warp per cycle. A warp that has been handed over is on a port within 24 cycles while both ports are ready, so every slice keeps at least one warp in 26 cycles when the ports are oversubscribed.
+Each port takes at most one warp per cycle. A slice whose warp is waiting sends it within 16 cycles while both ports are ready, so every slice keeps a share of the ports when they are oversubscribed.
 
 Every slice takes one quad per cycle, while both ports are always ready, when each slice's quads give four invocations or fewer and the eight slices together give at most 16 invocations per cycle. The bench measures this as at least 0.97 quads per cycle for every slice over a window of steady load. At the peak, where every quad gives four invocations and both ports are always ready, the block dispatches 16 invocations per cycle.
 

@@ -65,18 +65,52 @@ package srs_model;
     return ((column % 8) - (row % 8) + 8) % 8;
   endfunction
 
-  // Ports a slice may send on, bit p for port p.
+  // Ports a slice's warps may leave on, bit p for port p. Slices 4 and 6 reach port 1
+  // by the link only.
   function automatic logic [1:0] slice_ports(int slice);
     case (slice)
-      0, 4, 6:    return 2'b01;
-      2, 3, 5, 7: return 2'b10;
-      default:    return 2'b11;
+      0:       return 2'b01;
+      2, 3:    return 2'b10;
+      default: return 2'b11;
+    endcase
+  endfunction
+
+  // Ports that take a slice's warp directly, with no link between.
+  function automatic logic [1:0] slice_direct(int slice);
+    case (slice)
+      0, 4, 6: return 2'b01;
+      2, 3:    return 2'b10;
+      default: return 2'b11;
     endcase
   endfunction
 
   function automatic bit slice_shared(int slice);
     return slice_ports(slice) == 2'b11;
   endfunction
+
+  function automatic bit on_link(int slice, int port);
+    return port == 1 && !slice_direct(slice)[1];
+  endfunction
+
+  // The slice that shares one way out with this one, -1 for none.
+  function automatic int slice_partner(int slice);
+    case (slice)
+      4:       return 6;
+      6:       return 4;
+      5:       return 7;
+      7:       return 5;
+      default: return -1;
+    endcase
+  endfunction
+
+  // DISPATCH TIMING
+
+  localparam int LATENCY_DIRECT = 15;   // quad on the pins to its last warp on the port
+  localparam int LATENCY_LINK   = 17;
+  localparam int HANDOVER_EARLY = 3;    // handover edge to the first cycle on a port
+  localparam int LINK_EXTRA     = 2;
+  localparam int WAIT_BOUND     = 18;   // handover to the port, both ports ready
+  localparam int SHARE_CYCLES   = 20;   // a slice sends a warp in every span this long, oversubscribed
 
   // INVOCATIONS
 

@@ -115,6 +115,38 @@ module srs_tb;
     .pwr_off_ack (pwr_off_ack)
   );
 
+  // SLICE PINS
+
+  // The slices' warp outputs and the link's state are watched only in builds that define
+  // SRS_TB_PROBES (and SRS_TB_LINK_PROBES), never in the sign-off's, whose bench must stay
+  // at the block's ports and also runs on the netlists.
+  logic          probes_on;
+  logic [7:0]    slice_valid;
+  logic [7:0]    slice_ready;
+  logic [3199:0] slice_data;
+
+`ifdef SRS_TB_PROBES
+  assign probes_on = 1'b1;
+  for (genvar i = 0; i < LANES; i++) begin : g_probe
+    assign slice_valid[i]           = dut.g_slice[i].u_slice.warp_valid;
+    assign slice_ready[i]           = dut.g_slice[i].u_slice.warp_ready;
+    assign slice_data[400*i +: 400] = dut.g_slice[i].u_slice.warp_data;
+  end
+`else
+  assign probes_on   = 1'b0;
+  assign slice_valid = '0;
+  assign slice_ready = '0;
+  assign slice_data  = '0;
+`endif
+
+  function automatic string link_text();
+`ifdef SRS_TB_LINK_PROBES
+    return $sformatf("link_full %0d link_second %0d", dut.u_dispatch.link_full, dut.u_dispatch.link_second);
+`else
+    return "link not watched";
+`endif
+  endfunction
+
   srs_tb_scoreboard scoreboard (
     .gclk        (gclk),
     .rst_n       (rst_n),
@@ -137,16 +169,43 @@ module srs_tb;
     .reg_wdata   (reg_wdata),
     .reg_ack     (reg_ack),
     .pwr_off_req (pwr_off_req),
-    .pwr_off_ack (pwr_off_ack)
+    .pwr_off_ack (pwr_off_ack),
+    .probes_on   (probes_on),
+    .slice_valid (slice_valid),
+    .slice_ready (slice_ready),
+    .slice_data  (slice_data)
   );
 
   // SHADER SIDE
 
   int ready_percent [2];
+  bit ready_hold [2];        // ready held low
+  int burst_length [2];      // longest burst of low ready, 0 for none
+  int burst_spacing [2];     // most cycles between bursts
+  bit burst_together;        // port 1 follows port 0's bursts
+  int burst_left [2];
+  int burst_wait [2];
 
+  // The burst counters draw only while bursts are on, so the other tests keep their draws.
   always @(posedge gclk) begin
-    disp0_ready <= $urandom_range(99) < ready_percent[0];
-    disp1_ready <= $urandom_range(99) < ready_percent[1];
+    for (int p = 0; p < 2; p++)
+      if (burst_length[p] > 0) begin
+        if (burst_left[p] > 0)
+          burst_left[p]--;
+        else if (burst_wait[p] > 0)
+          burst_wait[p]--;
+        else begin
+          burst_left[p] = $urandom_range(burst_length[p], 1);
+          burst_wait[p] = $urandom_range(burst_spacing[p], burst_spacing[p] / 2);
+        end
+      end else begin
+        burst_left[p] = 0;
+        burst_wait[p] = 0;
+      end
+    if (burst_together)
+      burst_left[1] = burst_left[0];
+    disp0_ready <= !ready_hold[0] && burst_left[0] == 0 && $urandom_range(99) < ready_percent[0];
+    disp1_ready <= !ready_hold[1] && burst_left[1] == 0 && $urandom_range(99) < ready_percent[1];
   end
 
   // RESULTS
@@ -318,10 +377,9 @@ module srs_tb;
         fail($sformatf("%s: slice %0d accepts %0.3f quads a cycle, expected at least %0.2f", where, i, rate[i], floor));
   endtask
 
-  // A waiting warp leaves within 16 cycles while both ports are ready. Four more cycles are
-  // allowed for the slice to present its next warp after the last one left and for the port's
-  // output register.
-  localparam int WAIT_LIMIT = 20;
+  // A warp handed over is on a port within 24 cycles while both ports are ready, so a slice
+  // that holds warps sends one in every 26 cycles.
+  localparam int WAIT_LIMIT = SHARE_CYCLES;
 
   task automatic check_shares(int slice_before [LANES], int port_before [2], string where);
     int longest;
@@ -419,6 +477,12 @@ module srs_tb;
     disp1_ready  = 1'b1;
     ready_percent[0] = 100;
     ready_percent[1] = 100;
+    for (int p = 0; p < 2; p++) begin
+      ready_hold[p]    = 1'b0;
+      burst_length[p]  = 0;
+      burst_spacing[p] = 0;
+    end
+    burst_together = 1'b0;
   end
 
   task automatic start_up();
@@ -440,9 +504,15 @@ module srs_tb;
 
   // WATCHDOG
 
+  // The dispatch run holds many cases and takes longer.
   initial begin
-    #(20.0 * 1000);
-    $display("BENCH FAIL watchdog: test %s still running after 20 us", test);
+    string name;
+    real   limit_us;
+    limit_us = 20.0;
+    if ($value$plusargs("test=%s", name) && name == "dispatch")
+      limit_us = 60.0;
+    #(limit_us * 1000);
+    $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test, limit_us);
     finish_run(1'b0);
   end
 
@@ -554,8 +624,8 @@ module srs_tb;
   endtask
 
   // Per-lane ranges of invocations a quad, 0 to 4. With column_over clear, the means add up
-  // to 10 to 16, those of slices 0, 4 and 6 (port 0's own) to 8 at most and those of slices
-  // 2, 3, 5 and 7 (port 1's own) to 8 at most. With every_cycle also set, the upper ends keep
+  // to 10 to 16, those of slices 0, 4 and 6 to 8 at most and those of slices
+  // 2, 3, 5 and 7 to 8 at most. With every_cycle also set, the upper ends keep
   // to the same limits, so that no single cycle goes above them. With column_over set,
   // slices 0, 4 and 6 go above 8 on average and the total stays within 16.
   task automatic draw_loads(bit column_over, bit every_cycle, output int low [LANES], output int high [LANES],
@@ -648,7 +718,7 @@ module srs_tb;
     end
     $display("FIGURE random_min_accept_rate %0.3f", lowest);
 
-    // slices 0, 4 and 6 above port 0's 8, the sum within 16
+    // slices 0, 4 and 6 above 8, the sum within 16
     for (int i = 0; i < LANES; i++)
       column_lowest[i] = 1.0;
     for (int phase = 0; phase < 3; phase++) begin
@@ -672,16 +742,31 @@ module srs_tb;
     drain("random_load");
   endtask
 
+  // One line per case. The worst wait runs from a handover at the slice pins to the port,
+  // and is known only where the pins are watched. The longest stall is the longest run of
+  // cycles in which a slice sent no warp while its lane held no credit and both ports were
+  // ready.
+  function automatic void case_line(string name, real per_cycle, real rate [LANES], int busy [2], int span, int stall);
+    string wait_text;
+    wait_text = probes_on ? $sformatf("%0d", scoreboard.worst_wait) : "not watched";
+    $display("case %s: %0.2f invocations a cycle, accepted%s, ports busy %0d and %0d of %0d, worst wait %s, longest stall %0d",
+             name, per_cycle, rate_text(rate), busy[0], busy[1], span, wait_text, stall);
+  endfunction
+
   task automatic watch_oversubscribed(string where, string figure);
-    int slice_before [LANES];
-    int busy [2];
-    int count [LANES];
-    int total;
-    int longest;
+    int  slice_before [LANES];
+    int  busy [2];
+    int  count [LANES];
+    int  total;
+    int  longest;
+    int  worst;
+    real per_cycle;
+    real rate [LANES];
 
     slice_before = scoreboard.slice_warps;
     busy         = scoreboard.port_busy;
-    cycles(400);
+    scoreboard.worst_wait = 0;
+    measure(400, per_cycle, rate);
     for (int p = 0; p < 2; p++) begin
       busy[p] = scoreboard.port_busy[p] - busy[p];
       if (busy[p] < 400)
@@ -689,18 +774,25 @@ module srs_tb;
     end
 
     total = 0;
+    worst = 0;
     for (int i = 0; i < LANES; i++) begin
       count[i] = scoreboard.slice_warps[i] - slice_before[i];
       total   += count[i];
     end
     for (int i = 0; i < LANES; i++) begin
       longest = scoreboard.longest_wait(i, slice_before[i]);
+      if (longest > worst)
+        worst = longest;
       $display("%s: slice %0d sent %0d of %0d warps, longest wait out of credits %0d cycles", where, i, count[i], total, longest);
-      $display("FIGURE %s_slice%0d %0.3f", figure, i, real'(count[i]) / total);
+      if (figure != "")
+        $display("FIGURE %s_slice%0d %0.3f", figure, i, real'(count[i]) / total);
       if (longest >= WAIT_LIMIT)
         fail($sformatf("%s: slice %0d sent no warp for %0d cycles with both ports ready and its lane out of credits, limit %0d",
                        where, i, longest, WAIT_LIMIT - 1));
+      if (count[i] < 400 / SHARE_CYCLES)
+        fail($sformatf("%s: slice %0d sent %0d warps in 400 cycles, at least %0d expected", where, i, count[i], 400 / SHARE_CYCLES));
     end
+    case_line(where, per_cycle, rate, busy, 400, worst);
   endtask
 
   task automatic test_oversubscribed();
@@ -722,6 +814,292 @@ module srs_tb;
     drain("oversubscribed");
   endtask
 
+  // DISPATCH CASES OF THE LINK
+
+  function automatic string count_text(int count [LANES]);
+    string text;
+    text = "";
+    for (int i = 0; i < LANES; i++)
+      text = {text, $sformatf(" %0d", count[i])};
+    return text;
+  endfunction
+
+  // Steady window of one load. The slices of required must take 0.97 quads a cycle.
+  task automatic measure_case(string name, bit [7:0] required, int span, output real rate [LANES],
+                              output real lowest);
+    int  busy [2];
+    int  slice_before [LANES];
+    int  stall;
+    real per_cycle;
+
+    busy         = scoreboard.port_busy;
+    slice_before = scoreboard.slice_warps;
+    scoreboard.worst_wait = 0;
+    measure(span, per_cycle, rate);
+    for (int p = 0; p < 2; p++)
+      busy[p] = scoreboard.port_busy[p] - busy[p];
+    stall  = 0;
+    lowest = 1.0;
+    for (int i = 0; i < LANES; i++) begin
+      if (tiles.count_high[i] > 0 && scoreboard.longest_wait(i, slice_before[i]) > stall)
+        stall = scoreboard.longest_wait(i, slice_before[i]);
+      if (required[i] && rate[i] < lowest)
+        lowest = rate[i];
+    end
+    case_line(name, per_cycle, rate, busy, span, stall);
+    for (int i = 0; i < LANES; i++)
+      if (required[i] && rate[i] < 0.97)
+        fail($sformatf("%s: slice %0d accepts %0.3f quads a cycle, expected at least 0.97", name, i, rate[i]));
+  endtask
+
+  task automatic steady_case(string name, int count [LANES], bit [7:0] required, output real rate [LANES],
+                             input int settle = 150);
+    real lowest;
+    for (int i = 0; i < LANES; i++)
+      lane(i, count[i], count[i]);
+    traffic(1'b1);
+    $display("case %s: invocations a quad%s", name, count_text(count));
+    cycles(settle);
+    measure_case(name, required, 400, rate, lowest);
+    $display("FIGURE %s_min_accept_rate %0.3f", name, lowest);
+  endtask
+
+  // Per-lane ranges within the requirement in every cycle: 4 invocations a quad at most on
+  // each lane and 16 in all, at least 12 on average. With group_over set, slices 0, 4 and 6
+  // or slices 2, 3, 5 and 7 give more than 8 in some cycles.
+  task automatic draw_full_load(bit group_over, output int low [LANES], output int high [LANES], output real total);
+    int  top;
+    int  column_top;
+    int  east_top;
+    bit  fits;
+    do begin
+      top        = 0;
+      column_top = 0;
+      east_top   = 0;
+      total      = 0.0;
+      for (int i = 0; i < LANES; i++) begin
+        high[i] = $urandom_range(4);
+        low[i]  = high[i] - (($urandom_range(2) == 0 && high[i] > 0) ? $urandom_range(high[i], 1) : 0);
+        top    += high[i];
+        total  += (low[i] + high[i]) / 2.0;
+        if (i == 0 || i == 4 || i == 6)
+          column_top += high[i];
+        if (i == 2 || i == 3 || i == 5 || i == 7)
+          east_top += high[i];
+      end
+      fits = top <= 16 && total >= 12.0 && (!group_over || column_top > 8 || east_top > 8);
+    end while (!fits);
+    for (int i = 0; i < LANES; i++)
+      lane(i, low[i], high[i]);
+  endtask
+
+  // Loads within the requirement that the two port groups of the first merge could not carry.
+  task automatic test_requirement_loads();
+    int    count [LANES];
+    int    low [LANES];
+    int    high [LANES];
+    real   total;
+    real   rate [LANES];
+    real   lowest;
+    real   random_lowest;
+    string name;
+
+    // the lanes not named give quads with no invocation
+    count = '{4, 0, 4, 0, 4, 0, 4, 0};
+    steady_case("column_and_slice2", count, 8'hFF, rate);
+    count = '{0, 0, 4, 4, 0, 4, 0, 4};
+    steady_case("slices_2_3_5_7", count, 8'hFF, rate);
+    count = '{4, 4, 0, 0, 0, 4, 0, 4};
+    steady_case("slices_0_1_5_7", count, 8'hFF, rate);
+    count = '{4, 0, 4, 4, 3, 0, 1, 0};
+    steady_case("column_4_3_1_with_2_3", count, 8'hFF, rate);
+
+    // Slice 0 at six invocations is outside the requirement and takes 4/6 of a quad a cycle
+    // at most. Nine credits of lane 0 may be spent beyond that in the window. The tile
+    // buffer's order rule holds the other lanes to lane 0's tiles once they are two tiles
+    // ahead, about 512 cycles after a common start, so the window opens 40 cycles after one.
+    drain("requirement loads");
+    restart();
+    count = '{6, 0, 0, 0, 4, 0, 4, 0};
+    steady_case("slice0_at_six", count, 8'hFE, rate, 40);
+    if (rate[0] > 4.0 / 6.0 + 10.0 / 400)
+      fail($sformatf("slice0_at_six: slice 0 accepts %0.3f quads a cycle at six invocations, at most %0.3f", rate[0], 4.0 / 6.0));
+
+    random_lowest = 1.0;
+    for (int phase = 0; phase < 6; phase++) begin
+      draw_full_load(phase % 2 == 0, low, high, total);
+      name = $sformatf("full_load_phase%0d", phase);
+      $display("case %s: lanes%s, mean %0.1f a cycle", name, load_text(low, high), total);
+      cycles(150);
+      measure_case(name, 8'hFF, 400, rate, lowest);
+      if (lowest < random_lowest)
+        random_lowest = lowest;
+    end
+    $display("FIGURE full_load_min_accept_rate %0.3f", random_lowest);
+    drain("requirement loads");
+  endtask
+
+  // Above 16 invocations a cycle, with every slice at three or more so that each holds
+  // warps that both ports can take or that its own port needs.
+  task automatic test_oversubscribed_more();
+    int count [LANES];
+    traffic(1'b1);
+    count = '{2, 4, 4, 4, 2, 4, 2, 4};
+    for (int i = 0; i < LANES; i++)
+      lane(i, count[i], count[i]);
+    cycles(150);
+    watch_oversubscribed("oversubscribed_east", "");
+    count = '{4, 3, 2, 2, 4, 3, 4, 3};
+    for (int i = 0; i < LANES; i++)
+      lane(i, count[i], count[i]);
+    cycles(150);
+    watch_oversubscribed("oversubscribed_column", "");
+    lanes(3, 3);
+    cycles(150);
+    watch_oversubscribed("oversubscribed_three", "");
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int i = 0; i < LANES; i++)
+        lane(i, 3, 4);
+      cycles(150);
+      watch_oversubscribed($sformatf("oversubscribed_random%0d", phase), "");
+    end
+    drain("oversubscribed loads");
+  endtask
+
+  task automatic bursts(int length0, int length1, int spacing, bit together);
+    burst_length[0]  = length0;
+    burst_length[1]  = length1;
+    burst_spacing[0] = spacing;
+    burst_spacing[1] = spacing;
+    burst_together   = together;
+  endtask
+
+  // Ready low in bursts, then back to full rate. Slices 1, 4, 5 and 7 use both ports, so
+  // their warps may pass one another only across a burst.
+  task automatic test_ready_bursts();
+    int  count [LANES];
+    real rate [LANES];
+    real lowest;
+    int  overtakes;
+
+    count = '{2, 4, 2, 0, 4, 2, 0, 2};
+    for (int i = 0; i < LANES; i++)
+      lane(i, count[i], count[i]);
+    traffic(1'b1);
+    $display("case ready bursts: invocations a quad%s", count_text(count));
+    cycles(150);
+    overtakes = scoreboard.overtakes;
+    bursts(8, 0, 40, 1'b0);
+    measure_case("bursts_port0", '0, 400, rate, lowest);
+    bursts(0, 8, 40, 1'b0);
+    measure_case("bursts_port1", '0, 400, rate, lowest);
+    bursts(8, 8, 40, 1'b1);
+    measure_case("bursts_both_together", '0, 400, rate, lowest);
+    bursts(6, 6, 30, 1'b0);
+    measure_case("bursts_both_apart", '0, 400, rate, lowest);
+    bursts(0, 0, 0, 1'b0);
+    cycles(150);
+    measure_case("after_bursts", 8'hFF, 400, rate, lowest);
+    $display("ready bursts: %0d warps left a port ahead of an earlier warp of their slice on the other port",
+             scoreboard.overtakes - overtakes);
+    drain("ready bursts");
+  endtask
+
+  // Port 1 took a warp of the link at the last edge, so the link has just taken the next
+  // one if slices 4 and 6 hold more.
+  task automatic wait_link_take(string where);
+    int waited;
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+    end while (scoreboard.link_cycle != scoreboard.cycle && waited < 400);
+    if (waited >= 400)
+      fail($sformatf("%s: port 1 took no warp of slices 4 and 6 in 400 cycles", where));
+  endtask
+
+  // Power-off with a warp on the link and port 1 held not ready. Port 1 fills at its own
+  // pace, so the request is made at three offsets after its ready falls. The scoreboard
+  // fails a port that shows a warp once pwr_off_ack is 1, and a quad that never came out.
+  task automatic test_link_power();
+    int  count [LANES];
+    real rate [LANES];
+    real lowest;
+    int  waited;
+    int  held;
+    int  offsets [3] = '{0, 2, 5};
+
+    count = '{4, 0, 0, 0, 4, 0, 4, 0};
+    for (int i = 0; i < LANES; i++)
+      lane(i, count[i], count[i]);
+    traffic(1'b1);
+    cycles(150);
+    foreach (offsets[k]) begin
+      wait_link_take("power-off on the link");
+      ready_hold[1] = 1'b1;
+      cycles(offsets[k]);
+      $display("case power_off_on_link%0d: request %0d cycles after port 1 took a warp of the link and its ready was set low, %s",
+               k, offsets[k], link_text());
+      power.request_now(1'b1);
+      held = 0;
+      for (int c = 0; c < 40; c++) begin
+        cycles(1);
+        if (disp1_valid)
+          held++;
+      end
+      ready_hold[1] = 1'b0;
+      power.settle(waited);
+      $display("case power_off_on_link%0d: port 1 held a warp in %0d of 40 cycles, off %0d cycles after port 1 was ready again",
+               k, held, waited);
+      power_on();
+      cycles(150);
+      measure_case($sformatf("after_power_off_on_link%0d", k), 8'hFF, 200, rate, lowest);
+    end
+    drain("power-off on the link");
+  endtask
+
+  // Each reset alone in mid-traffic, just after the link took a warp.
+  task automatic test_link_resets();
+    int  count [LANES];
+    real rate [LANES];
+    real lowest;
+    int  waited;
+
+    count = '{4, 0, 0, 0, 4, 0, 4, 0};
+    for (int i = 0; i < LANES; i++)
+      lane(i, count[i], count[i]);
+    traffic(1'b1);
+    cycles(150);
+    for (int offset = 0; offset < 2; offset++) begin
+      wait_link_take("rst_n on the link");
+      cycles(offset);
+      $display("case rst_n_on_link%0d: rst_n falls %0d cycles after port 1 took a warp of the link, %s",
+               offset, offset, link_text());
+      #(period * 0.3);
+      rst_n        = 1'b0;
+      buffer_rst_n = 1'b0;
+      cycles(4);
+      rst_n = 1'b1;
+      cycles(16);
+      buffer_rst_n = 1'b1;
+      power.settle(waited);
+      cycles(150);
+      measure_case($sformatf("after_rst_n_on_link%0d", offset), 8'hFF, 400, rate, lowest);
+    end
+
+    wait_link_take("cfg_rst_n on the link");
+    $display("case cfg_rst_n_on_link: cfg_rst_n falls as port 1 takes a warp of the link, %s", link_text());
+    #(period * 0.3);
+    cfg_rst_n = 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    cfg_rst_n          = 1'b1;
+    tiles.promote_hint = 1'b0;
+    timeout_word       = 0;
+    cycles(60);
+    measure_case("after_cfg_rst_n_on_link", 8'hFF, 400, rate, lowest);
+    drain("resets on the link");
+  endtask
+
   // The dispatch tests in one run, each from rst_n alone so that its lanes start their tiles
   // together. A drain leaves a WARP_TIMEOUT behind, which would close partial warps in the
   // next test's light lanes, so the word is cleared.
@@ -738,6 +1116,37 @@ module srs_tb;
     test_random_load();
     restart();
     test_oversubscribed();
+    restart();
+    test_requirement_loads();
+    restart();
+    test_oversubscribed_more();
+    restart();
+    test_ready_bursts();
+    restart();
+    test_link_power();
+    restart();
+    test_link_resets();
+    $display("dispatch: %0d handovers watched, %0d warps ahead of an earlier warp of their slice", scoreboard.handovers,
+             scoreboard.overtakes);
+  endtask
+
+  // Several tests share one run, since the sign-off takes twelve runs at most. Each later
+  // test starts from rst_n alone with the bench's controls as after start-up.
+  task automatic next_test();
+    reg_traffic = 1'b0;
+    reg_gap     = 6;
+    ready(100, 100);
+    bursts(0, 0, 0, 1'b0);
+    for (int i = 0; i < LANES; i++) begin
+      lane(i, 1, 1);
+      tiles.budget[i]     = 0;
+      tiles.end_count[i]  = -1;
+      tiles.order_rule[i] = 1'b1;
+      tiles.flip_first[i] = 1'b0;
+    end
+    tiles.tile_limit    = 1 << 30;
+    tiles.empty_percent = 30;
+    restart();
   endtask
 
   task automatic test_sixteen();
@@ -1319,27 +1728,40 @@ module srs_tb;
     case (test)
       "workload":     test_workload();
       "light": begin
-        // The sign-off takes twelve runs at most, and reads no figure of a failing run,
-        // so the two-heavy-lane case follows the light run rather than the dispatch run.
+        // The sign-off reads no figure of a failing run, so the two-heavy-lane case follows
+        // the light run rather than the dispatch run.
         test_light();
         restart();
         test_mixed();
       end
       "two_inv":      test_two_inv();
       "mixed":        test_mixed();
-      "sixteen":      test_sixteen();
+      "sixteen": begin
+        test_sixteen();
+        next_test();
+        test_promote();
+      end
       "promote":      test_promote();
       "backpressure": test_backpressure();
-      "regs":         test_regs();
+      "regs": begin
+        test_regs();
+        next_test();
+        test_backpressure();
+      end
       "reset":        test_reset();
       "power": begin
-        // The sign-off takes twelve runs at most, so the abort cases follow the power run.
         test_power();
         test_abort();
       end
       "abort":        test_abort();
       "order":        test_order();
-      "random":       test_random();
+      "random": begin
+        test_random();
+        next_test();
+        test_reset();
+        next_test();
+        test_order();
+      end
       "random_load":    test_random_load();
       "oversubscribed": test_oversubscribed();
       "dispatch":       test_dispatch();

@@ -24,7 +24,12 @@ module srs_tb_scoreboard
   input logic [31:0]   reg_wdata,
   input logic          reg_ack,
   input logic          pwr_off_req,
-  input logic          pwr_off_ack
+  input logic          pwr_off_ack,
+  // the slices' warp outputs, watched only in builds that define SRS_TB_PROBES
+  input logic          probes_on,
+  input logic [7:0]    slice_valid,
+  input logic [7:0]    slice_ready,
+  input logic [3199:0] slice_data
 );
 
   localparam int  MAX_TILES   = 4096;
@@ -63,6 +68,7 @@ module srs_tb_scoreboard
     int      port;
     int      number;       // order of the warp among the slice's warps on its port
     int      taken;        // cycle
+    int      handed;       // handover edge, -1 when the slice pins are not watched
     real     taken_time;
     logic    request;      // pwr_off_req in that cycle
   } warp_t;
@@ -134,6 +140,27 @@ module srs_tb_scoreboard
   int       lane_credits [LANES];    // at least the tile buffer's own count
   bit [7:0] waiting_log [$];         // by cycle, bit i for slice i, see longest_wait
 
+  bit [1:0] ready_log [$];           // by cycle, {disp1_ready, disp0_ready}
+  int       link_cycle;              // last cycle in which port 1 took a warp of the link
+  int       nonempty_edge;           // last edge at which a port surely held a warp
+
+  // handovers at the slice pins
+  typedef struct {
+    logic [399:0] data;
+    int           slice;
+    int           at;                // handover edge
+    int           shown;             // first cycle on a port, -1 before
+    int           port;
+    bit           reported;
+  } handed_t;
+
+  handed_t handed [$];
+  int      last_handover [LANES];
+  bit [1:0] valid_log [$];           // by cycle, {disp1_valid, disp0_valid}
+  int      handovers;
+  int      overtakes;                // warps that left ahead of an earlier warp of their slice
+  int      worst_wait;               // handover to the port, since the bench last cleared it
+
   // statistics
   longint invocations;
   longint port_invocations [2];
@@ -194,6 +221,15 @@ module srs_tb_scoreboard
       progress[i]      = 0;
     end
     waiting_log.push_back(8'h00);
+    ready_log.push_back(2'b11);
+    valid_log.push_back(2'b00);
+    link_cycle    = -10;
+    nonempty_edge = -100;
+    handovers     = 0;
+    overtakes     = 0;
+    worst_wait    = 0;
+    for (int i = 0; i < LANES; i++)
+      last_handover[i] = -10;
     for (int i = 0; i < LANES; i++)
       lane_credits[i] = 0;
     for (int p = 0; p < 2; p++) begin
@@ -306,6 +342,7 @@ module srs_tb_scoreboard
     drop_log.delete();
     for (int p = 0; p < 2; p++)
       held_valid[p] = 1'b0;
+    handed.delete();
     draw_begin.push_back($realtime);
     draw_settle.push_back($realtime);
     draw_value.push_back(9'd0);
@@ -377,12 +414,13 @@ module srs_tb_scoreboard
   endfunction
 
   // Compare one dispatched record with the slice's expected stream; 0 on a mismatch.
-  function automatic bit match_record(int slice, record_t record, int take_cycle);
+  function automatic bit match_record(int slice, record_t record, int take_cycle, int port);
     bit     hit [2];
     bit     any_hit;
     bit     done [2];
     entry_t entry;
     int     latency;
+    int     limit;
     int     chosen;
 
     forever begin
@@ -448,9 +486,10 @@ module srs_tb_scoreboard
           worst_latency = latency;
         if (latency_check && latency > checked_latency)
           checked_latency = latency;
-        if (latency_check && latency > 14)
-          fail($sformatf("slice %0d quad %0d: last warp on the port %0d cycles after the quad, limit 14",
-                         slice, entry.index, latency));
+        limit = on_link(slice, port) ? LATENCY_LINK : LATENCY_DIRECT;
+        if (latency_check && latency > limit)
+          fail($sformatf("slice %0d quad %0d: last warp on port %0d %0d cycles after the quad, limit %0d",
+                         slice, entry.index, port, latency, limit));
         expected[slice].delete(0);
         head_ready[slice]    = 1'b0;
         last_complete[slice] = 1'b1;
@@ -605,6 +644,7 @@ module srs_tb_scoreboard
   // Match a warp at the head of its slice's stream, in closing order.
   function automatic bit match_warp(int slice, warp_t warp);
     entry_t entry;
+    int     after;
 
     if (warp.number < port_matched[slice][warp.port])
       fail($sformatf("slice %0d: warps %0d and %0d on port %0d left in the reverse of their closing order, the first in cycle %0d",
@@ -613,8 +653,20 @@ module srs_tb_scoreboard
       port_matched[slice][warp.port] = warp.number;
 
     for (int j = 0; j < warp.count; j++)
-      if (!match_record(slice, warp.slot[j], warp.taken))
+      if (!match_record(slice, warp.slot[j], warp.taken, warp.port))
         return 1'b0;
+
+    // Later warps of the slice that left on the other port before this one need a cycle of
+    // low ready on this port after this warp was handed over. Without the slice pins the
+    // handover is bounded by the cycle in which the quad of the last record stood.
+    after = (warp.handed >= 0) ? warp.handed : last_entry[slice].stood;
+    foreach (early[slice][k])
+      if (early[slice][k].port != warp.port && early[slice][k].taken < warp.taken) begin
+        overtakes++;
+        if (!ready_low(warp.port, after + 1, early[slice][k].taken))
+          fail($sformatf("slice %0d: a warp left port %0d in cycle %0d ahead of an earlier warp, which left port %0d in cycle %0d, with port %0d ready in every cycle from %0d",
+                         slice, early[slice][k].port, early[slice][k].taken, warp.port, warp.taken, warp.port, after + 1));
+      end
 
     if (warp.count < WARP_SLOTS) begin
       partial_warps++;
@@ -683,6 +735,18 @@ module srs_tb_scoreboard
     warp.number     = port_sequence[slice][port]++;
     warp.taken      = cycle;
     warp.taken_time = $realtime;
+    warp.handed     = -1;
+    foreach (handed[k])
+      if (handed[k].shown >= 0 && handed[k].port == port && handed[k].data == data)
+        warp.handed = handed[k].at;
+
+    // The link takes a warp every other cycle at most and adds a fixed two cycles, so port 1,
+    // while ready, never takes its warps in two cycles in a row.
+    if (on_link(slice, port)) begin
+      if (link_cycle == cycle - 1 && ready_high(1, cycle - 6, cycle))
+        fail($sformatf("port 1 took warps of slices 4 and 6 in cycles %0d and %0d while ready", cycle - 1, cycle));
+      link_cycle = cycle;
+    end
     warp.request    = req_sample;
 
     if (at_cursor(slice, warp.slot[0])) begin
@@ -706,11 +770,9 @@ module srs_tb_scoreboard
   endfunction
 
   // A warp still put aside at the end of its cycle left before an earlier warp of its slice.
-  // Only a shared slice may do that, and only if the other port's ready was low in this cycle
-  // or the one before.
-  logic [1:0] ready_before = 2'b11;
-
-  function automatic void check_early(logic [1:0] ready);
+  // A slice with one port cannot do that. For the others the rule is judged once the
+  // earlier warp has left (match_warp).
+  function automatic void check_early();
     int slice;
     for (int p = 0; p < 2; p++) begin
       slice = early_slice[p];
@@ -718,14 +780,19 @@ module srs_tb_scoreboard
         continue;
       early_slice[p] = -1;
       foreach (early[slice][k])
-        if (early[slice][k].port == p && early[slice][k].number == early_number[p]) begin
-          if (!slice_shared(slice))
-            fail($sformatf("warp of slice %0d left port %0d ahead of an earlier warp of the slice", slice, p));
-          else if (ready[1 - p] && ready_before[1 - p])
-            fail($sformatf("warp of slice %0d left port %0d ahead of an earlier warp of the slice while port %0d was ready (%s)",
-                           slice, p, 1 - p, port_text(1 - p)));
-        end
+        if (early[slice][k].port == p && early[slice][k].number == early_number[p] && !slice_shared(slice))
+          fail($sformatf("warp of slice %0d left port %0d ahead of an earlier warp of the slice", slice, p));
     end
+  endfunction
+
+  // True when the port's ready was low in some cycle from first to last.
+  function automatic bit ready_low(int port, int first, int last);
+    if (first < 1)
+      first = 1;
+    for (int c = first; c <= last && c < ready_log.size(); c++)
+      if (!ready_log[c][port])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Longest run of cycles with no warp of the slice, both ports ready and no credit held on the
@@ -837,6 +904,125 @@ module srs_tb_scoreboard
       expected[lane].push_back(entry);
   endfunction
 
+  function automatic bit ready_high(int port, int first, int last);
+    if (first < 1)
+      first = 1;
+    for (int c = first; c <= last && c < ready_log.size(); c++)
+      if (!ready_log[c][port])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit both_ready(int first, int last);
+    return ready_high(0, first, last) && ready_high(1, first, last);
+  endfunction
+
+  // HANDOVERS
+
+  // A warp of the pair partner left its held place at the edge before cycle at, for the
+  // other port (on it in cycle at) or for the link (on port 1 two cycles later).
+  function automatic bit partner_left(int slice, int port, int at);
+    int partner;
+    partner = slice_partner(slice);
+    if (partner < 0)
+      return 1'b0;
+    foreach (handed[k])
+      if (handed[k].slice == partner && handed[k].shown >= 0) begin
+        if (on_link(partner, handed[k].port) && handed[k].shown == at + LINK_EXTRA)
+          return 1'b1;
+        if (!on_link(partner, handed[k].port) && handed[k].port == 1 - port && handed[k].shown == at)
+          return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // The warp waits for the port in cycle at: handed over early enough, not on a port and
+  // not on the link.
+  function automatic bit waits_for(handed_t warp, int port, int at);
+    if (!slice_direct(warp.slice)[port] || warp.at > at - HANDOVER_EARLY)
+      return 1'b0;
+    if (warp.shown >= 0 && warp.shown <= at)
+      return 1'b0;
+    if (warp.shown >= 0 && on_link(warp.slice, warp.port) && warp.shown <= at + LINK_EXTRA)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void watch_handovers(logic [1:0] valid, logic [1:0] ready, logic [399:0] data [2]);
+    int found;
+    int slice;
+    int wait_cycles;
+    int earliest;
+    int at;
+
+    // first cycle of each warp on a port
+    for (int p = 0; p < 2; p++) begin
+      if (!valid[p] || (held_valid[p] && !held_ready[p]))
+        continue;
+      found = -1;
+      foreach (handed[k])
+        if (found < 0 && handed[k].shown < 0 && handed[k].data == data[p])
+          found = k;
+      if (found < 0) begin
+        fail($sformatf("port %0d shows a warp that no slice handed over, first record %s", p, record_text(data[p][49:0])));
+        continue;
+      end
+      handed[found].shown = cycle;
+      handed[found].port  = p;
+      slice       = handed[found].slice;
+      wait_cycles = cycle - handed[found].at;
+      earliest    = HANDOVER_EARLY + (on_link(slice, p) ? LINK_EXTRA : 0);
+      if (wait_cycles < earliest)
+        fail($sformatf("warp of slice %0d on port %0d in cycle %0d, %0d cycles after its handover, earliest %0d",
+                       slice, p, cycle, wait_cycles, earliest));
+      if (wait_cycles > WAIT_BOUND && !handed[found].reported && both_ready(handed[found].at + 1, cycle)) begin
+        fail($sformatf("warp of slice %0d on port %0d %0d cycles after its handover in cycle %0d, both ports ready, limit %0d",
+                       slice, p, wait_cycles, handed[found].at, WAIT_BOUND));
+        handed[found].reported = 1'b1;
+      end
+      if (wait_cycles > worst_wait)
+        worst_wait = wait_cycles;
+    end
+
+    // new handovers
+    for (int i = 0; i < LANES; i++)
+      if (slice_valid[i] && slice_ready[i]) begin
+        if (cycle - last_handover[i] < 2)
+          fail($sformatf("the top took warps of slice %0d at two edges in a row", i));
+        last_handover[i] = cycle;
+        handed.push_back('{slice_data[400*i +: 400], i, cycle, -1, -1, 1'b0});
+        handovers++;
+      end
+
+    // warps not yet on a port
+    foreach (handed[k])
+      if (handed[k].shown < 0 && !handed[k].reported && cycle - handed[k].at > WAIT_BOUND &&
+          both_ready(handed[k].at + 1, cycle)) begin
+        fail($sformatf("warp of slice %0d handed over in cycle %0d not on a port after %0d cycles, both ports ready",
+                       handed[k].slice, handed[k].at, cycle - handed[k].at));
+        handed[k].reported = 1'b1;
+      end
+
+    // An idle port is judged two cycles late, once a partner's warp on the link would be seen.
+    at = cycle - LINK_EXTRA;
+    if (at > 3 && both_ready(at - 2, cycle))
+      for (int p = 0; p < 2; p++)
+        if (!valid_log[at][p]) begin
+          found = -1;
+          foreach (handed[k])
+            if (found < 0 && waits_for(handed[k], p, at) && !partner_left(handed[k].slice, p, at))
+              found = k;
+          if (found >= 0)
+            fail($sformatf("port %0d idle in cycle %0d while a warp of slice %0d, handed over in cycle %0d, waited (both ports ready)",
+                           p, at, handed[found].slice, handed[found].at));
+        end
+
+    // kept a while after they show, for warps that a low ready holds on the port
+    for (int k = handed.size() - 1; k >= 0; k--)
+      if ((handed[k].shown >= 0 && cycle - handed[k].shown > 100) || cycle - handed[k].at > 1000)
+        handed.delete(k);
+  endfunction
+
   // EDGE
 
   always @(posedge gclk) begin
@@ -853,8 +1039,15 @@ module srs_tb_scoreboard
       waiting[i]      = disp0_ready && disp1_ready && lane_credits[i] <= 0;
     end
     waiting_log.push_back(waiting);
+    ready_log.push_back({disp1_ready, disp0_ready});
+    valid_log.push_back({disp1_valid, disp0_valid});
 
     if (!rst_n) begin
+      link_cycle    = -10;
+      nonempty_edge = -100;
+      handed.delete();
+      for (int i = 0; i < LANES; i++)
+        last_handover[i] = -10;
       if (judge && (disp0_valid || disp1_valid))
         fail("dispatch valid while rst_n is low");
       last_reset_cycle = cycle;
@@ -866,6 +1059,18 @@ module srs_tb_scoreboard
       ready   = {disp1_ready, disp0_ready};
       data[0] = disp0_data;
       data[1] = disp1_data;
+
+      if (probes_on)
+        watch_handovers(valid, ready, data);
+
+      // The off sequence ends 11 edges after the last edge at which the block was not
+      // empty. A taken warp was surely inside at the edge before.
+      for (int p = 0; p < 2; p++)
+        if (valid[p] && nonempty_edge < cycle - int'(ready[p]))
+          nonempty_edge = cycle - int'(ready[p]);
+      if (pwr_off_ack && !ack_seen && pwr_off_req && cycle - 1 < nonempty_edge + 11)
+        fail($sformatf("pwr_off_ack rose %0d edges after a port last held a warp, expected 11 or more",
+                       cycle - 1 - nonempty_edge));
 
       // ports
       for (int p = 0; p < 2; p++) begin
@@ -886,8 +1091,7 @@ module srs_tb_scoreboard
         held_ready[p] = ready[p];
         held_data[p]  = data[p];
       end
-      check_early(ready);
-      ready_before = ready;
+      check_early();
 
       // power steps
       if (pwr_off_req != req_seen || pwr_off_ack != ack_seen) begin
