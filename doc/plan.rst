@@ -140,10 +140,12 @@ Choice
 The choice is made one cycle ahead, from flops (``srs_top_arbiter``). In cycle c it looks at the capture registers' valid flops, leaves out those whose warp leaves at the next edge, and picks what each port and the link take at edge c+2. The picks are registered at edge c+1 and drive every select of 400 bits from flops. The registered pick of a slice also sets its capture register's ready flop, so the capture register takes the slice's next warp on the edge on which its held warp leaves. A capture register then passes one warp every other cycle, each warp waiting one cycle, which keeps a slice at four invocations a quad at its rate. A second entry per capture register would add 3,208 flops, 775 per chain on the top's fixed scan ports against the limit of 700, and would let a slice on heavy quads take more than its share of port 0. It is not used.
 
 - The ports are work-conserving: neither stays idle while a warp that it can take directly waits, except for the second slice of a pair whose partner leaves in that cycle.
-- A slice whose warp left two cycles before sends back to back and goes first, while no warp has waited 7 cycles. Within a rank the next turn after the last one taken goes first (port 0: slice 0, A, slice 1, B; port 1: slice 2, B, slice 3, slice 1).
-- Where one source of slice 1 and B is first at both ports, it goes to the port whose second candidate ranks lower, so both ports stay busy.
-- The link is not work-conserving. A launch claims port 1 two cycles later and is made only when A waits, A is not sent to port 0 (or port 0 has another candidate), the launch register is free at the next edge, and port 1's pick in this cycle does not send back to back. The arriving warp goes first at port 1. Taking the link whenever it is free would crowd out slices 2 and 3 (slices 0, 4, 6, 2 and 3 at 4, 3, 1, 4 and 4 invocations offer port 1 1.125 warps per cycle).
-- Once a warp has waited 7 cycles, the ports are oversubscribed and the turns alone share them out. Every warp then leaves within 24 cycles while both ports are ready.
+- Every pair of slices is compared at once on a key. A slice that offered a further warp while its capture register was full comes first, because its lane stalls next. Then come the slices that send back to back (the last warp left at the last edge and the next is already held), while no warp has waited 4 cycles, then the oldest warp. Among equal keys a pointer that moves by three slices each cycle decides. Within a pair the slice that sends back to back leads unless its partner has waited two cycles.
+- Where one source of slice 1 and B is first at both ports, it goes to the port whose second candidate comes later in that order, so both ports stay busy.
+- The link is not work-conserving. A launch claims port 1 two cycles later, and is made only when port 1 picks nothing else in this cycle and neither slice 2 nor slice 3 waits. A then goes to the link when it does not take port 0, or when port 0 has another candidate. The arriving warp goes first at port 1. Taking the link whenever it is free would crowd out slices 2 and 3 (slices 0, 4, 6, 2 and 3 at 4, 3, 1, 4 and 4 invocations offer port 1 1.125 warps per cycle).
+- Once a warp has waited 4 cycles the ports are oversubscribed, and the slices that send back to back lose their place. A waiting warp is then sent within 16 cycles while both ports are ready.
+
+The first and second candidates of each port, and port 0's candidate in place of A for each possible pick of port 1, are found side by side from the comparisons, so that the choice is about 20 gates deep.
 
 Each port has an output and a skid register. A pick is registered only if its port will hold a free register at the next edge, which ``disp0_ready`` and ``disp1_ready`` decide in the same cycle on a short path outside the choice (ready, the output and skid valid flops, the registered pick, then an AND at each pick flop and capture ready flop). The ready inputs arrive 460 ps into the cycle, which leaves 404 ps for that AND and up to about 300 um of wire to the farthest ready flop, over slice 6's pins.
 
@@ -155,7 +157,7 @@ A slice's warps leave one port in the order in which they were closed, because e
 Timing
 ~~~~~~
 
-The longest path of the choice runs from the valid flops through the pairs' candidates, the ranks, the two ports' picks, the link's claim and the ready qualifier to the pick flops and to the capture ready flops at the slices' pins: about 470 ps of logic and up to 220 ps of wire at the slow corner. It cannot see a warp that enters a capture register at the same edge (the slice's 500 ps output budget, up to 220 ps of wire to the valid flops and the choice exceed the 864 ps left after uncertainty), which the cycle of waiting above accounts for. The data path now starts at the pick flops: a select of 400 bits, the leg of up to 101.5 um and the port's register, about 450 ps. Each beat of the link crosses about 360 um of buffered wire, about 220 ps. A warp reaches its port one cycle later than before, and two cycles more on the link.
+The longest path of the choice runs from the valid and wait flops through the comparisons, the pairs' candidates, the two ports' first and second candidates and the ready qualifier to the pick flops and to the capture registers' ready flops: about 20 gates, or 700 ps at the slow corner. The ready flops therefore stand with the choice, not at the slices' pins. A ready flop reaches its slice's pin over up to 300 um of wire, about 230 ps, well inside the slice's input budget of 450 ps. It cannot see a warp that enters a capture register at the same edge (the slice's 500 ps output budget, up to 220 ps of wire to the valid flops and the choice exceed the 864 ps left after uncertainty), which the cycle of waiting above accounts for. The data path now starts at the pick flops: a select of 400 bits, the leg of up to 101.5 um and the port's register, about 450 ps. Each beat of the link crosses about 360 um of buffered wire, about 220 ps. A warp reaches its port one cycle later than before, and two cycles more on the link.
 
 Size
 ~~~~
@@ -179,7 +181,7 @@ slices 2, 3  port 1's stream east to the bits under slice 3    160 + control
 
 The bits of slice 3's warp that port 1 takes under slice 2 rise over slice 3, run west in the channel above the south arm and drop over slice 2, with a buffer at each turn. Taking them along the south channel, with every other cut at 400 bits, left global routing 10,200 tracks over its reserve in that channel (run t16).
 
-The capture registers, the ports' output and skid registers and the link's registers are clocked through clock gates of the kit (``srs_clock_gate``), one for each register, enabled when the register loads. Their flops then need no hold select. ``test_mode`` opens the gates for scan. The bins under slices 0 to 3 are held to about 70% of their rows after placement. The choice and the capture registers' valid flops stand at the foot of the channel between slices 1 and 2, while the capture registers' ready flops stay at the slices' pins.
+The capture registers, the ports' output and skid registers and the link's registers are clocked through clock gates of the kit (``srs_clock_gate``), one for each register, enabled when the register loads. Their flops then need no hold select. ``test_mode`` opens the gates for scan. The bins under slices 0 to 3 are held to about 70% of their rows after placement. The choice and the capture registers' valid, ready and backlog flops stand at the foot of the channel between slices 1 and 2.
 
 The link's route is chosen at global route between two ways, and the one whose global route ends with no overflow is kept:
 

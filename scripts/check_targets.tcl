@@ -134,7 +134,7 @@ proc chain_lengths {} {
           set master [[$iterm getInst] getMaster]
           if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
             set next [$iterm getInst]
-          } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]} {
             foreach output [[$iterm getInst] getITerms] {
               if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend nets [$output getNet]

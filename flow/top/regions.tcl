@@ -116,7 +116,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # scan bits run from the slice's north edge to the scan pins, so those stay free.
 set bins_per_slice 32
 set bin_width [expr {$slice_side / $bins_per_slice}]
-set select_slices {west 4 upper 5 column 0 shared 1 near 2}
+set select_slices {pair_a 4 pair_b 5 column 0 west 1 shared 1 near 2}
 
 # Slice pins
 set slice_insts [dict create]
@@ -150,7 +150,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [expr {$bit == 1 ? "warp_valid" : "warp_data\[[expr {$bit - 2}]\]"}]
-  } elseif {[regexp {^u_dispatch\.g_source\[(\d)\]\.u_capture\.out_valid} $name -> slice]} {
+  } elseif {[regexp {^u_dispatch\.g_source\[(\d)\]\.u_capture\.(out_valid|in_ready|backlog)} $name -> slice]} {
     lappend choice_cells $inst
     continue
   } elseif {[regexp {^u_dispatch\.g_source\[(\d)\]\.u_capture\.(\w+)(\[(\d+)\])?} $name -> slice register - bit]} {
@@ -158,6 +158,21 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^u_dispatch\.u_(\w+)_select\.g_bit\[(\d+)\]\.} $name -> select bit]} {
     set slice [dict get $select_slices $select]
     set pin "warp_data\[$bit\]"
+  } elseif {[regexp {^u_dispatch\.u_link\.launch_data\[(\d+)\]} $name -> bit]} {
+    set slice 4
+    set pin "warp_data\[$bit\]"
+  } elseif {[regexp {^u_dispatch\.u_link\.u_beat_select\.g_bit\[(\d+)\]\.} $name -> bit]} {
+    set slice 4
+    set pin "warp_data\[$bit\]"
+  } elseif {[regexp {^u_dispatch\.u_link\.first_data\[(\d+)\]} $name -> bit]} {
+    set slice [port_slice 1 $bit]
+    set pin "warp_data\[$bit\]"
+  } elseif {[string match u_dispatch.u_link.link_full* $name]} {
+    lappend choice_cells $inst
+    continue
+  } elseif {[string match u_dispatch.u_link.link_second* $name]} {
+    set slice 4
+    set pin "warp_data\[200\]"
   } elseif {[regexp {^u_dispatch\.u_port(\d)\.(disp_data|skid_data)\[(\d+)\]} $name -> port register bit]} {
     set slice [port_slice $port $bit]
     set pin "warp_data\[$bit\]"
@@ -176,9 +191,10 @@ foreach inst [$block getInsts] {
 
 # The choice drives the selects of all four slices' bins and the takes of every
 # capture register, so it stands where the south channel meets the channel
-# between slices 1 and 2. The capture registers' valid flops stand with it, since
-# the choice reads them at the start of its cycle, while their ready flops stay at
-# the slices' pins. That channel's foot, three channel heights tall, also
+# between slices 1 and 2. The capture registers' valid, ready and backlog flops
+# stand with it, since the choice reads them at the start of its cycle and writes
+# the ready flops at its end. A ready flop reaches its slice's pin well inside the
+# slice's input budget of 450 ps. That channel's foot, three channel heights tall, also
 # takes the first levels of the select trees, which join the choice below.
 set choice_x [expr {[lindex [dict get $slice_origins 1] 0] + $slice_side}]
 hold_to_area dispatch_choice [list $choice_x 0 [expr {$choice_x + $channel_x}] [expr {3 * $south_channel}]] \

@@ -8,7 +8,8 @@ for {set chain 80} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
   lappend top_chains $chain
 }
 
-# Scan inputs and scan outputs reached from a net, through buffers and inverters.
+# Scan inputs and scan outputs reached from a net, through buffers and inverters,
+# clock inverters included, which setup repair also takes as rebuffers.
 proc chain_successors {net} {
   set found {}
   set nets [list $net]
@@ -25,7 +26,7 @@ proc chain_successors {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
