@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, and its dispatch merge again before that RTL changed, each time from the requirements and the plan alone. Every finding came with a failing case worked through the plan. The table keeps the case, its severity, the fix and the test or run that covers it. "Open" marks a finding whose fix or whose covering run does not exist yet.
+The plan was reviewed twice before the RTL, and its dispatch merge again each time before that RTL changed, each time from the requirements and the plan alone. Every finding came with a failing case worked through the plan. The table keeps the case, its severity, the fix and the test or run that covers it. "Open" marks a finding whose fix or whose covering run does not exist yet.
 
 First review
 ------------
@@ -173,3 +173,103 @@ The changed plan (the dispatch merge of review item C2) was reviewed from the re
      - medium-low
      - Port 0 puts seven bits in ten under slice 0 and port 1 six in ten under slice 2, and the wide registers are clocked through clock gates, without hold selects.
      - The channel-bin report of the placed top: at most 68.4% under slice 0 (runs t19 and t21).
+
+Review of the second way out of the west column
+-----------------------------------------------
+
+The changed plan (the dispatch merge with the link) was reviewed from the requirements and the plan alone, with a cycle model of the choice over every start phase of the named loads and 800 random loads inside the requirement, and a solver that looked for a schedule of every load of 16 invocations within the plan's structural limits. D1 to D5 were found in the plan before the review and are listed with its findings E1 to E12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The 200-wire link split 100/100 puts 544 wires on lane 0's channel, where the power feeds leave room for about 540 within 75% of its tracks, and the other channels are full where the link would join them.
+     - high
+     - Both routes of the plan were counted at global route: a three-way split and a corridor through the slices. The corridor over slices 1 and 5 is kept.
+     - ``runs/link_route.rst``: the split leaves 5,167 to 6,011 tracks over the reserve outside the south channel, the corridor 68 to 73 (runs ls1, ls2, lc2, lc3).
+   * - D2
+     - Taking the link whenever it is free crowds port 1: slices 0, 4, 6, 2 and 3 at 4, 3, 1, 4 and 4 invocations offer port 1 1.125 warps a cycle.
+     - high
+     - The ports are work-conserving and the link is not. A launch is made only in a cycle in which port 1 has nothing else to take, and the arriving warp goes first at port 1.
+     - Bench case ``column_4_3_1_with_2_3`` of every dispatch run: every slice 1.000, order checked. make arbiter-sim, same load: 1.000.
+   * - D3
+     - A warp taken in its first waiting cycle and a choice decided one cycle ahead cannot both hold if the capture register refills only after its warp has left, so a heavy slice falls to 0.67 quads a cycle.
+     - high
+     - A pick sets the capture register's ready flop, so the register refills on the edge its warp leaves.
+     - Bench cases of the requirement's loads at four invocations: every slice 1.000. The column phases of the dispatch run still fail their older bar (see E1 to E3).
+   * - D4
+     - A second entry per capture register adds 3,208 flops, 775 on each of the top's chains against 700.
+     - medium
+     - No second entry; refill on the pick instead.
+     - Synthesis: 8,420 gclk flops, 562 at most in a chain (scan check of the placed top).
+   * - D5
+     - With buffered capture registers slice 0 on six-invocation quads takes 0.75 of port 0, and slices 4 and 6 at four fall to 0.75 quads a cycle.
+     - medium
+     - Each slice stays at one warp every two cycles.
+     - Bench case ``slice0_at_six``: slices 4 and 6 at 1.000, slice 0 at 0.667.
+   * - E1
+     - Slices 0, 4, 6 and 2 at four, with slices 0 and 2 starting in the same cycle: the plan's rule against a claim while port 1's pick sends back to back, with slice 0 leaving on the other cycles, never lets the link launch, and slices 4 and 6 fall to 0.5 quads a cycle.
+     - high
+     - A launch is decided on whether port 1 has anything to take in that cycle, not on the rank of its pick, so a lone slice sending back to back is moved to the other cycle once.
+     - make arbiter-sim case ``slices 0, 4, 6 and 2 at four`` after an oversubscribed case (the start state that locked before): 1.000. Its bad input with the link closed gives 0.666 on slice 0.
+   * - E2
+     - Slices 0, 4, 6, 2 and 3 at 4, 3, 1, 4 and 4 with slices 2 and 3 starting together: a displaced slice loses its rank, the next claim goes through, and slice 3 falls to 0.5.
+     - high
+     - Same change as E1: no launch while slice 2 or 3 waits or port 1 has a candidate.
+     - Bench case ``column_4_3_1_with_2_3`` and make arbiter-sim: 1.000 on every slice.
+   * - E3
+     - The rules miss the requirement in general: 60 of 800 random loads inside it leave a slice below 0.99, although a schedule exists for every load of 16 within the plan's structural limits.
+     - high
+     - Open. The choice now orders by backlog, back-to-back rank and age, compares every pair of slices at once and takes the link only when port 1 is free. It meets every named load, but random loads near 16 invocations a cycle still leave a slice below 0.97 in about 7% of the draws (0.75 at worst).
+     - Open: the five dispatch runs of the bench fail (signoff/pending). make arbiter-sim's twelve random loads pass; 120 more draws (12 to 16 invocations a cycle, seeds 5, 11 and 23) fail in 8.
+   * - E4
+     - The launch register's "free at the next edge" can be read as one launch every three cycles, the link at 0.25 warp a cycle.
+     - medium
+     - The launch register loads on the edge on which port 1 takes its last warp; the launch is qualified by port 1's ready like the arrival.
+     - Bench case ``column_and_slice2`` (slices 0, 4, 6 and 2 at four): 1.000, which needs the link at half a warp a cycle.
+   * - E5
+     - The capture register holds every slice to four invocations a cycle, so W = 6 buys no throughput at the block's ports.
+     - medium
+     - None to the design: the requirement asks for four invocations or fewer. The plan (Sizing) states the limit.
+     - Bench case ``slice0_at_six``: slice 0 at 0.667.
+   * - E6
+     - The top's cell limit holds only for the synthesized count; the placed count is higher.
+     - medium
+     - The sign-off's size check applies the limit to the synthesized netlist; the plan (Size) says so.
+     - Sign-off ``size`` of the top.
+   * - E7
+     - The link's 360 um covers only a split through lane 0's channel; a split through the north channel is 621 to 812 um.
+     - low
+     - The corridor is kept, 400 to 500 um with buffers at each side of the slice crossed and at the drop.
+     - Link paths at global route (run lc3): -16.4 ps at one first-beat flop, the rest met.
+   * - E8
+     - The scan figures of the plan disagree (7,799, 8,430 and 8,552 gclk flops).
+     - low
+     - One figure, from the synthesis: 8,420 gclk flops, 562 at most in a chain.
+     - Scan check of the placed top.
+   * - E9
+     - The plan's premise that every port bit lies east of the west column contradicts the placement of port 0's bits under slice 0.
+     - low
+     - Rewritten: the wires across the line are port 0's 120 bits, the 280 going west and the link's 200.
+     - Plan, Dispatch merge.
+   * - E10
+     - The south bins rise to about 74%, 77% and 74% with the new selects and the first-beat register.
+     - low
+     - Open. The bins were not re-sized; the south channel overflows the router's reserve by 7,400 to 9,700 tracks.
+     - Channel-bin report and global route of the placed top (``runs/link_route.rst``).
+   * - E11
+     - The corridor costs every slice 7.3% of its horizontal M4 and M6 tracks.
+     - low
+     - Accepted: the slice routes and signs off with the band (see the slice's sign-off run of this closure).
+     - Slice's whole sign-off run with the band.
+   * - E12
+     - The power-off drain could miss a warp in the launch or first-beat register.
+     - medium
+     - The dispatch's empty flag includes the launch pick and the link's full flag.
+     - Bench case of a power-off request with a warp on the link and a beat held (``test_link_power``): every warp dispatched before the acknowledge.

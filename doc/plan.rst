@@ -70,7 +70,7 @@ W  Cells   Registers  Area (um2)  Worst slack, ideal
 6  25,032  5,433      3,542       -27.1 ps
 =  ======  =========  ==========  ==================
 
-W = 6 comes nearest the planned 26,000 cells and is the chosen width. A sixteen-invocation quad then takes three select cycles and ends in cycle 7, and quads of up to six invocations flow at one per cycle.
+W = 6 comes nearest the planned 26,000 cells and is the chosen width. A sixteen-invocation quad then takes three select cycles and ends in cycle 7, and the slice itself takes quads of up to six invocations at one per cycle. At the block's ports a slice is held to one warp every other cycle by its capture register (see Dispatch merge), so at one quad per cycle it sends four invocations a quad, and W above 4 buys latency, not throughput.
 
 The top synthesized to 28,103 cells (8,641 registers) against the planned 18,000. The difference is the warp path. Each slice's warp output is captured in a register next to its clamps (401 flops a slice), so that the ready path from a dispatch port never crosses a channel and a slice in one cycle. The count stays inside the locked size bar of 36,000 cells.
 
@@ -111,7 +111,7 @@ The die is the L itself. The tile lanes enter on the notch's inner edges, lanes 
 Dispatch merge
 --------------
 
-Each slice's warp output is captured in a register at its pins (``srs_top_capture``), whose ready leaves a flop, so that a port's decision never reaches into a slice in the same cycle. A slice at four invocations a quad closes a warp every other cycle, half a warp per cycle, and a port takes one warp per cycle. The requirement (every slice at one quad per cycle while each gives four invocations or fewer and the eight together 16 or fewer) therefore needs up to 1.5 warps per cycle out of the west column (slices 0, 4 and 6) and up to 2 warps per cycle out of slices 2, 3, 5 and 7. With every port bit east of the line between the west column and the rest, at least 600 warp bits per cycle cross that line. The south channel carries 400 of them, so a second way out of the west column is needed.
+Each slice's warp output is captured in a register at its pins (``srs_top_capture``), whose ready leaves a flop, so that a port's decision never reaches into a slice in the same cycle. A slice at four invocations a quad closes a warp every other cycle, half a warp per cycle, and a port takes one warp per cycle. The requirement (every slice at one quad per cycle while each gives four invocations or fewer and the eight together 16 or fewer) therefore needs up to 1.5 warps per cycle out of the west column (slices 0, 4 and 6), of which port 0 takes one, and up to 2 warps per cycle out of slices 2, 3, 5 and 7, of which port 1 takes one. Port 0's bits stand under slices 0 and 1 and port 1's under slices 2 and 3, so the wires across the line between the west column and the rest are port 0's 120 bits under slice 1, slice 1's or B's 280 bits going west, and a second way out of the west column to port 1: 600 wires and their control. The south channel carries the first 400, so the second way takes another path.
 
 Sources and ways
 ~~~~~~~~~~~~~~~~
@@ -157,12 +157,12 @@ A slice's warps leave one port in the order in which they were closed, because e
 Timing
 ~~~~~~
 
-The longest path of the choice runs from the valid and wait flops through the comparisons, the pairs' candidates, the two ports' first and second candidates and the ready qualifier to the pick flops and to the capture registers' ready flops: about 20 gates, or 700 ps at the slow corner. The ready flops therefore stand with the choice, not at the slices' pins. A ready flop reaches its slice's pin over up to 300 um of wire, about 230 ps, well inside the slice's input budget of 450 ps. It cannot see a warp that enters a capture register at the same edge (the slice's 500 ps output budget, up to 220 ps of wire to the valid flops and the choice exceed the 864 ps left after uncertainty), which the cycle of waiting above accounts for. The data path now starts at the pick flops: a select of 400 bits, the leg of up to 101.5 um and the port's register, about 450 ps. Each beat of the link crosses about 360 um of buffered wire, about 220 ps. A warp reaches its port one cycle later than before, and two cycles more on the link.
+The longest path of the choice runs from the valid and wait flops through the comparisons, the pairs' candidates, the two ports' first and second candidates and the ready qualifier to the pick flops and to the capture registers' ready flops: about 20 gates, or 700 ps at the slow corner. The ready flops therefore stand with the choice, not at the slices' pins. A ready flop reaches its slice's pin over up to 300 um of wire, about 230 ps, well inside the slice's input budget of 450 ps. It cannot see a warp that enters a capture register at the same edge (the slice's 500 ps output budget, up to 220 ps of wire to the valid flops and the choice exceed the 864 ps left after uncertainty), which the cycle of waiting above accounts for. The data path now starts at the pick flops: a select of 400 bits, the leg of up to 101.5 um and the port's register, about 450 ps. Each beat of the link crosses 400 to 500 um of buffered wire through the corridor (below), about 300 ps, with a buffer on each side of the slice it crosses and two over slice 2 or 3 where it drops to port 1. A warp reaches its port one cycle later than before, and two cycles more on the link.
 
 Size
 ~~~~
 
-The link adds 400 launch flops, 200 first-beat flops and 200 beat selects, B's way to port 0 400 selects and the link's input to port 1 400 gates, and the choice's pick flops about 30 flops. The top's gclk flops grow from 7,799 to about 8,430, about 560 on each of its fifteen chains, and the top stays inside its cell limit of 36,000.
+The link adds 400 launch flops, 200 first-beat flops and 200 beat selects, B's way to port 0 400 selects and the link's input to port 1 400 gates, and the choice's pick flops about 30 flops. The top's gclk flops grow from 7,799 to 8,420, 562 at most on each of its fifteen chains. The synthesized top has 26,486 cells, inside its limit of 36,000, which the sign-off's size check applies to the synthesized netlist. The placed count is higher (repair, port and link buffers, scan-enable trees) and is not bound by that limit.
 
 Placement of the merge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -183,10 +183,14 @@ The bits of slice 3's warp that port 1 takes under slice 2 rise over slice 3, ru
 
 The capture registers, the ports' output and skid registers and the link's registers are clocked through clock gates of the kit (``srs_clock_gate``), one for each register, enabled when the register loads. Their flops then need no hold select. ``test_mode`` opens the gates for scan. The bins under slices 0 to 3 are held to about 70% of their rows after placement. The choice and the capture registers' valid, ready and backlog flops stand at the foot of the channel between slices 1 and 2.
 
-The link's route is chosen at global route between two ways, and the one whose global route ends with no overflow is kept:
+Two routes of the link were judged at placement and global route, with the link's registers placed as above (``runs/link_route.rst``):
 
-- a three-way split of about 67 wires through each horizontal channel of the west arm, up over slices 4 and 6 on M7 from the launch register, east to the spine, down the spine and over slice 2 or 3 on M7 to port 1, with the north channel's top row cleared first;
-- a corridor through the slice: a band about 6.4 um tall in which the slice keeps M4 and M6 free (about 100 tracks of each), open in the slice's abstract, so that the top routes the link across a slice on M4 and M6. Every slice carries the band, since there is one hardened slice.
+- a three-way split of about 67 wires through each horizontal channel of the west arm, up over slices 4 and 6 on M7 from the launch register, east to the spine, down the spine and over slice 2 or 3 on M7 to port 1;
+- a corridor through the slice: a band 6.4 um tall (slice y = 81.0 to 87.4 um) in which the slice keeps M4 and M6 free, open in the slice's abstract, so that the top routes the link across slices on M4 and M6.
+
+The three horizontal channels already held about 78% of their tracks within the router's reserve at the cut over slices 1 and 5 (423, 397 and 427 nets), and the split's 67 wires each took lane 0's and the north channel over their capacity along their whole length: 5,167 to 6,011 tracks over the reserve outside the south channel. One band holds 100 to 150 nets within the reserve, so the corridor deals the wires out over the bands of slices 1 and 5, 100 each, and leaves 68 to 73 tracks over the reserve outside the south channel, against 118 in the last layout before the link. The corridor is kept. Each wire crosses its slice between a buffer in the channel west of it and one east of it, runs down the spine and drops over slice 2 or 3 on M7 through two buffers, one above its first-beat flop and one above the port's gate of its second beat. Every slice carries the band, since there is one hardened slice, and loses 7.3% of its horizontal M4 and M6 tracks.
+
+The south channel overflows the router's reserve in every run with the new merge (7,400 to 9,700 tracks against 4,138 before), under slice 1 and the west half of slice 2, where the second select of slice 1 and the link's entry into port 1 were added. It carries no link wire.
 
 Slice port budgets
 ------------------
@@ -245,7 +249,7 @@ The quick estimate with the bench's workload activity (``make top-ir-estimate``)
 Scan
 ----
 
-Every flop is a scan flop but those of the reset synchronisers. Plain flops are swapped for their scan twins after the floorplan and chained by location after a first placement. The slice has ten chains (5,433 flops, 544 at most in one chain). The scan ports were fixed at 88 before the first synthesis, when the top was planned at 18,000 cells, and its 8,552 gclk flops then gave 1,222 to each of seven chains, over the limit of 700. The top now has 96 scan ports. Chains 10i to 10i+9 belong to slice i and pass through its clamps, chains 80 to 94 take the top's gclk flops (520 at most since the dispatch merge, 7,799 in all) and chain 95 its 83 cfg_clk flops.
+Every flop is a scan flop but those of the reset synchronisers. Plain flops are swapped for their scan twins after the floorplan and chained by location after a first placement. The slice has ten chains (5,433 flops, 544 at most in one chain). The scan ports were fixed at 88 before the first synthesis, when the top was planned at 18,000 cells, and its 8,552 gclk flops then gave 1,222 to each of seven chains, over the limit of 700. The top now has 96 scan ports. Chains 10i to 10i+9 belong to slice i and pass through its clamps, chains 80 to 94 take the top's gclk flops (562 at most since the link, 8,420 in all) and chain 95 its 83 cfg_clk flops.
 
 RTL freeze
 ----------
