@@ -36,6 +36,22 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_side}] [expr {$core_margin + $core_side}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# ROWS OUTSIDE THE LINK BAND
+# A rail's via stack to the M5 straps lands on M4, so no row may keep a rail in the
+# band or within M4 spacing of it. A pad 68 nm from the band's edge was a spacing
+# error against the band's blockage.
+lassign [lmap edge $link_band {ord::microns_to_dbu $edge}] band_bottom band_top
+set rail_clearance [ord::microns_to_dbu 0.1]
+set rows_cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $band_bottom - $rail_clearance && [$box yMin] < $band_top + $rail_clearance} {
+    odb::dbRow_destroy $row
+    incr rows_cut
+  }
+}
+puts "link band: $rows_cut rows cut"
+
 # SCAN FLOPS
 source flow/slice/scan_swap.tcl
 
@@ -44,6 +60,15 @@ source flow/slice/pins.tcl
 
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# LINK BAND BLOCKAGES
+# Routing blockages over the die's width, ahead of the grid so that its straps and
+# vias keep out of the band as well.
+set die [$block getDieArea]
+foreach layer_name $link_band_layers {
+  set layer [[$db getTech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer [$die xMin] $band_bottom [$die xMax] $band_top
+}
 
 # POWER GRID
 source flow/slice/power_grid.tcl

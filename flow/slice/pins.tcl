@@ -22,13 +22,22 @@ proc ports_by_bit {patterns} {
 }
 
 # Places pins at even steps from one end of the edge to the other (south to north,
-# west to east), taking the layers in turn.
-proc place_edge_pins {names edge layers} {
+# west to east), taking the layers in turn. A gap {from to} along the edge is
+# stepped over.
+proc place_edge_pins {names edge layers {gap {}}} {
   set length [expr {$edge eq "east" ? $::die_height : $::die_width}]
-  set step [expr {($length - 2 * $::end_margin) / [llength $names]}]
+  set gap_length 0.0
+  if {$gap ne {}} {
+    lassign $gap gap_from gap_to
+    set gap_length [expr {$gap_to - $gap_from}]
+  }
+  set step [expr {($length - 2 * $::end_margin - $gap_length) / [llength $names]}]
   set index 0
   foreach name $names {
     set along [expr {$::end_margin + ($index + 0.5) * $step}]
+    if {$gap ne {} && $along >= $gap_from} {
+      set along [expr {$along + $gap_length}]
+    }
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     switch $edge {
       east  { set location [list $::die_width $along] }
@@ -49,7 +58,12 @@ set east_pins [concat \
   [lrange $east_pins 0 159] \
   [lrange $east_pins 320 end] \
   [lrange $east_pins 160 319]]
-place_edge_pins $east_pins east {M4 M6}
+
+# The quad pins are on the link band's layers, so they keep out of the band with a
+# margin for the pin shapes and their snap to the tracks.
+set band_margin 0.5
+set east_gap [list [expr {[lindex $link_band 0] - $band_margin}] [expr {[lindex $link_band 1] + $band_margin}]]
+place_edge_pins $east_pins east {M4 M6} $east_gap
 
 # WARP OUTPUT (south edge)
 set warp_bits [ports_by_bit {warp_data[*]}]

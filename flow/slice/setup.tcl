@@ -3,6 +3,12 @@ source flow/common.tcl
 set slice_dir $::env(SLICE_DIR)
 set sdc constraints/srs_slice_func.sdc
 
+# LINK BAND
+# The top's link wires cross the slice on M4 and M6 between these heights, over the
+# full width of the die. The slice keeps its own metal on those layers out of the band.
+set link_band {81.0 87.4}
+set link_band_layers {M4 M6}
+
 # Setup and hold reports at each corner, on the parasitics that the session holds.
 proc report_corner_timing {name} {
   foreach corner {slow fast} {
