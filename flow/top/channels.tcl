@@ -39,6 +39,18 @@ dict for {index origin} $slice_origins {
     [list [expr {$y + $slice_side / 2.0}]] M7]
 }
 
+# The band that the slice keeps open on M4 and M6, where the link crosses slices 1
+# and 5
+set band [slice_band]
+if {$band ne ""} {
+  lassign $band band_low band_high
+  dict for {index origin} $slice_origins {
+    lassign $origin x y
+    lappend channels [list "band of slice $index" east-west [list [expr {$y + $band_low}] [expr {$y + $band_high}]] \
+      [list [expr {$x + $slice_side / 2.0}]] {M4 M6}]
+  }
+}
+
 # Tracks of a layer whose coordinate across the channel lies in the span.
 proc track_count {layer low high} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]

@@ -13,6 +13,18 @@ apply_tool_settings
 # Signals stay on M2 to M7, as on the global routes. M8 and M9 carry the supplies.
 detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
+# Shorts left by the first call stop the extraction. A second call starts from the
+# wires in place and reopens only the places with markers.
+proc route_shorts {report} {
+  set channel [open $report]
+  set shorts [regexp -all -line {^violation type: Short} [read $channel]]
+  close $channel
+  return $shorts
+}
+if {[route_shorts $top_dir/route_drc.rpt] > 0} {
+  detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+
 # TIMING ON THE EXTRACTED WIRES
 # The extraction is written as SPEF and read back, so the timer sees the routed
 # wires at both corners.
@@ -105,6 +117,9 @@ foreach name $touched {
 puts "hold repair: [llength $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+if {[route_shorts $top_dir/route_drc.rpt] > 0} {
+  detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
 write_db $top_dir/routed.odb
 write_def $top_dir/routed.def
 

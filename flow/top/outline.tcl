@@ -9,6 +9,37 @@ if {[$slice_master getHeight] != [$slice_master getWidth]} {
     [ord::dbu_to_microns [$slice_master getHeight]] um, and the plan needs a square"
 }
 
+# Band that the slice keeps open on M4 and M6, as {low high} in the slice's own
+# coordinates, or nothing if its abstract blocks both layers whole
+proc slice_band {} {
+  set low ""
+  set high ""
+  foreach layer {M4 M6} {
+    set boxes {}
+    foreach box [$::slice_master getObstructions] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box yMin] [$box yMax]]
+      }
+    }
+    set top ""
+    set gap {}
+    foreach box [lsort -integer -index 0 $boxes] {
+      lassign $box y0 y1
+      if {$top ne "" && $y0 > $top} {
+        set gap [list $top $y0]
+      }
+      set top [expr {$top eq "" ? $y1 : max($top, $y1)}]
+    }
+    if {$gap eq ""} {
+      return {}
+    }
+    lassign $gap y0 y1
+    set low [expr {$low eq "" ? $y0 : max($low, $y0)}]
+    set high [expr {$high eq "" ? $y1 : min($high, $y1)}]
+  }
+  return [list [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
+}
+
 # PLACEMENT GRID
 set site "NULL"
 foreach library [[ord::get_db] getLibs] {

@@ -381,6 +381,77 @@ foreach flop [matching_insts {u_dispatch.g_source?3?.u_capture.out_data*}] {
       [list "stream_3_drop_$bit" 2 above [slice_pin_x 2 "warp_data\[$bit\]"]]]
   }
 }
+
+# LINK
+# Each link wire leaves its beat select above slice 0, crosses slice 1 or slice 5
+# in the band that the slice keeps open on M4 and M6, and reaches port 1 by two
+# drops over slice 2 or 3, one to its first-beat flop and one to the port's gate
+# of the second beat. A band holds about 130 wires within the router's reserve,
+# so the wires alternate between the two slices. Each crossing has a buffer in the
+# channel west of the slice and one in the channel or spine east of it.
+set band [slice_band]
+if {$band eq ""} {
+  error "regions: the slice's abstract keeps no band open on M4 and M6 for the link"
+}
+lassign $band band_low band_high
+set corridor_slices {1 5}
+foreach slice $corridor_slices {
+  lassign [dict get $slice_origins $slice] x y
+  set low [expr {$y + $band_low - 2.0}]
+  set high [expr {$y + $band_high + 2.0}]
+  set east [expr {$y >= $spine_y ? $notch_x : $x + $pitch_x}]
+  hold_to_area link_entry_$slice [list [expr {$x - $channel_x}] $low $x $high] {}
+  hold_to_area link_exit_$slice [list [expr {$x + $slice_side}] $low $east $high] {}
+}
+
+# One buffer from a net to the loads given, in a group
+proc link_buffer {name group net loads} {
+  set buffer [odb::dbInst_create $::block $::repeater_master $name]
+  set far_net [odb::dbNet_create $::block ${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $far_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  $group addInst $buffer
+  incr ::link_buffers
+  return $far_net
+}
+
+set link_buffers 0
+set band_nets {}
+for {set bit 0} {$bit < 200} {incr bit} {
+  set select [$block findInst "u_dispatch.u_link.u_beat_select.g_bit\\\[$bit\\\].u_and_or"]
+  set slice [lindex $corridor_slices [expr {$bit % [llength $corridor_slices]}]]
+  set net [[$select findITerm Y] getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[$load getInst] getGroup] ne [$select getGroup]} {
+      lappend loads $load
+    }
+  }
+  set net [link_buffer link_entry_$bit [$block findGroup link_entry_$slice] $net $loads]
+  lappend band_nets $net
+  set net [link_buffer link_exit_$bit [$block findGroup link_exit_$slice] $net $loads]
+
+  # The drop buffers keep their size. Repair shrank one to BUFx2, whose drop of
+  # 90 um on M7 then reached its first-beat flop with 300 ps of slew.
+  set by_bin [dict create]
+  foreach load $loads {
+    set group [[$load getInst] getGroup]
+    if {$group ne "NULL" && [regexp {^bin_(\d)_below_(-?\d+)$} [$group getName] -> port_slice index]} {
+      dict lappend by_bin [list $port_slice $index] $load
+    }
+  }
+  dict for {key bin_loads} $by_bin {
+    lassign $key port_slice index
+    link_buffer link_drop_${bit}_$index [bin_group [list $port_slice above $index]] $net $bin_loads
+    [$block findInst link_drop_${bit}_$index] setDoNotTouch 1
+  }
+}
+puts "regions: $link_buffers buffers on the link over slices $corridor_slices"
+
 global_connect
 puts "regions: $repeaters buffers at stream turns"
 
@@ -392,8 +463,9 @@ foreach group [$block getGroups] {
 # A warp net whose cells span a slice from one channel to the other, within the
 # width of a channel, goes straight over it, where only M7 is open and no cell can
 # stand. A buffer on such a net would be legalized into the nearest channel and
-# draw the wire after it, so these nets are kept unbuffered. Other nets run in the
-# channels and keep their buffers.
+# draw the wire after it, so these nets are kept unbuffered, as are the link's
+# crossings of slices 1 and 5 in the band. Other nets run in the channels and keep
+# their buffers.
 proc slice_crossing_nets {} {
   set nets {}
   foreach net [$::block getNets] {
@@ -430,7 +502,7 @@ proc slice_crossing_nets {} {
       }
     }
   }
-  return $nets
+  return [concat $nets $::band_nets]
 }
 
 # Regions steer the global placement alone. Legalization treats them as fences,

@@ -37,8 +37,9 @@ for {set index 0} {$index < 8} {incr index} {
 for {set source 0} {$source < 8} {incr source} {
   lappend units "u_dispatch.g_source\[$source\].u_capture"
 }
-lappend units u_dispatch.u_west_select u_dispatch.u_upper_select u_dispatch.u_column_select u_dispatch.u_shared_select \
-  u_dispatch.u_near_select u_dispatch.u_port0 u_dispatch.u_port1 u_dispatch.u_arbiter u_dispatch
+lappend units u_dispatch.u_pair_a_select u_dispatch.u_pair_b_select u_dispatch.u_column_select u_dispatch.u_west_select \
+  u_dispatch.u_shared_select u_dispatch.u_near_select u_dispatch.u_link u_dispatch.u_port0 u_dispatch.u_port1 \
+  u_dispatch.u_arbiter u_dispatch link_
 
 set members [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
