@@ -87,7 +87,9 @@ The placed counts include repair and port buffers and the scan-enable trees, and
 Floorplan
 ---------
 
-The slice is square, and its core is sized so that the synthesized cell area with scan flops (3,938 um2) fills 52% of it. The core is 87.48 um square (rounded to whole row pairs, 51.5%), and the die 89.64 um with a 1.08 um margin for the pins. Slices route M1 to M6. Quad pins are on the east edge (M4 and M6), warp pins on the south edge (M3 and M5), the scan and test pins on the north edge, and ``gclk`` and ``rst_n`` at mid-height on the east edge.
+The slice is square, and its core is sized so that the synthesized cell area with scan flops (3,938 um2) fills 52% of it. The core is 87.48 um square (rounded to whole row pairs, 51.5%), and the die 89.64 um with a 1.08 um margin for the pins. Slices route M1 to M6. Quad pins are on the east edge (M4 and M6), warp pins on the south edge (M3 and M5), the scan and test pins on the north edge, and ``gclk`` and ``rst_n`` near mid-height on the east edge.
+
+A band from y = 81.0 to 87.4 um across the slice is kept free of the slice's M4 and M6 for the top's link (see Dispatch merge): routing blockages on both layers, no row whose rail stack would land there (26 rows, y = 80.73 to 87.75 um), the east pins stepped over it, and the abstract's obstructions cut open over it. The rows taken out raise the placement density, and the slice's setup margin at SS fell from +89.8 to +19.3 ps (runs s11 and s12). About 24 of the slice's nets cross the band on M3 and M5, mostly scan nets, one clock leaf and a dozen data nets. A crossing under the band of the top's wires picks up about 0.5 fF, and with 1 fF added to every crossing net the slice's worst slacks did not move; each crossing net keeps at least +11.3 ps of hold and +115 ps of setup. At the top the link's wires are extracted with the top's own wires, and their coupling to the slice's wires below is not extracted at either level, which the margins above cover.
 
 With the slice width w, channels c of at most 12 um and a spine of width s, the top's outline is W = 4w + 4c wide and H = 3w + 4c high. The notch covers x from 2w + c + s to W and y from w + 2c + s to H. It is exactly a quarter of the bounding box when
 

@@ -12,11 +12,15 @@ arbiter-sim:
 	grep '^ARBITER PASS$$' $(ARBITER_DIR)/arbiter.log
 
 # BAD INPUTS
-# Copies of the arbiter in which the link never opens, and in which no slice ranks
-# as sending back to back. Each must fail.
-ARBITER_BAD := arbiter-bad-link arbiter-bad-rank
+# Copies of the arbiter in which the link never opens, in which no slice ranks as
+# sending back to back, and the two survivors of the sign-off's mutant draw on the
+# bench without the dispatch runs: slice 6 always ranked within its pair (number 6),
+# and bit 2 of the wait count's increment stuck at 1 (number 103). Each must fail.
+ARBITER_BAD := arbiter-bad-link arbiter-bad-rank arbiter-bad-mutant-6 arbiter-bad-mutant-103
 arbiter-bad-link: ARBITER_EDIT := s/assign link_open = !launch/assign link_open = 1'b0 \&\& !launch/
 arbiter-bad-rank: ARBITER_EDIT := s/assign ranked = left/assign ranked = 8'b0 \& left/
+arbiter-bad-mutant-6: ARBITER_EDIT := s/= {ranked\[slice\] \&\& waited/= {(slice == 6 ? 1'b1 : ranked[slice]) \&\& waited/
+arbiter-bad-mutant-103: ARBITER_EDIT := s/: waited\[slice\] + 3'd1;/: (waited[slice] + 3'd1) | 3'b100;/
 
 .PHONY: $(ARBITER_BAD)
 arbiter-sim-bad: $(ARBITER_BAD)
