@@ -236,12 +236,16 @@ module srs_clamp_tb;
             g_lane[2].pending, g_lane[3].pending, g_lane[4].pending, g_lane[5].pending,
             g_lane[6].pending, g_lane[7].pending}));
   bind srs_top_arbiter srs_clamp_watch #(.CONTROL(1)) u_watch (.clk(clk),
-    .state({waited, taken_once, taken_twice, start0, start1, prefer_6, prefer_7}));
+    .state({leave, left, waited, urgent, any_waiting, turn, prefer_6, prefer_7, turn_6, turn_7,
+            port0_pick, port1_pick, launch}));
+  bind srs_top_link srs_clamp_watch #(.CONTROL(1)) u_watch_control (.clk(clk),
+    .state({link_full, link_second}));
+  bind srs_top_link srs_clamp_watch u_watch_data (.clk(clk), .state({launch_data, first_data}));
   bind srs_top_port srs_clamp_watch #(.CONTROL(1)) u_watch_control (.clk(clk),
     .state({disp_valid, skid_valid}));
   bind srs_top_port srs_clamp_watch u_watch_data (.clk(clk), .state({disp_data, skid_data}));
   bind srs_top_capture srs_clamp_watch #(.CONTROL(1)) u_watch_control (.clk(clk),
-    .state({out_valid, in_ready}));
+    .state({out_valid, in_ready, backlog}));
   bind srs_top_capture srs_clamp_watch u_watch_data (.clk(clk), .state(out_data));
 
   // The clock gate's latch shows on the gated clock in the high phase of gclk.
@@ -331,6 +335,12 @@ module srs_clamp_tb;
   task automatic send_quads(int count);
     for (int lane = 0; lane < LANES; lane++)
       pending[lane] += count;
+  endtask
+
+  task automatic send_lanes(logic [LANES-1:0] lanes, int count);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane])
+        pending[lane] += count;
   endtask
 
   task automatic wait_quads_sent();
@@ -438,6 +448,11 @@ module srs_clamp_tb;
     join
     cycles(40);
     send_quads(16);
+
+    // Lanes 0, 4 and 6 alone, so that the link to port 1 carries warps and its
+    // registers are known before the off request
+    cycles(40);
+    send_lanes(8'b0101_0001, 48);
     cycles(6);
     request(1'b1);
     wait_quads_sent();
