@@ -13,17 +13,81 @@ apply_tool_settings
 # Signals stay on M2 to M7, as on the global routes. M8 and M9 carry the supplies.
 detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Shorts left by the first call stop the extraction. A second call starts from the
-# wires in place and reopens only the places with markers.
-proc route_shorts {report} {
+# SHORTS
+# Shorts left by the router stop the extraction. They sit on M2 at the pins of
+# crowded port bins. The cells within a micron of each short are padded by two
+# sites and legalized again, and the nets of every cell that moved lose their wires
+# and are routed again.
+proc short_boxes {report} {
   set channel [open $report]
-  set shorts [regexp -all -line {^violation type: Short} [read $channel]]
+  set text [read $channel]
   close $channel
-  return $shorts
+  set pattern {violation type: Short\n[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+  set boxes {}
+  foreach {marker x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  return $boxes
 }
-if {[route_shorts $top_dir/route_drc.rpt] > 0} {
-  detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+proc inst_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
 }
+
+proc clear_shorts {report} {
+  set block [ord::get_db_block]
+  set boxes [short_boxes $report]
+  if {$boxes eq ""} {
+    return
+  }
+  set reach [ord::microns_to_dbu 1.0]
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign [lmap value $marker {ord::microns_to_dbu $value}] x1 y1 x2 y2
+      if {[$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach &&
+          [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
+        lappend padded $inst
+        break
+      }
+    }
+  }
+  set places_before [inst_places]
+  set_placement_padding -instances $padded -left 2 -right 2
+  global_route -start_incremental
+  detailed_placement
+  set_placement_padding -instances $padded -left 0 -right 0
+  set touched {}
+  dict for {name place} [inst_places] {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "shorts: [llength $boxes], [llength $padded] cells padded, [llength $touched] nets routed again"
+  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+
+clear_shorts $top_dir/route_drc.rpt
 
 # TIMING ON THE EXTRACTED WIRES
 # The extraction is written as SPEF and read back, so the timer sees the routed
@@ -50,14 +114,6 @@ proc net_pins {} {
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
-}
-
-proc inst_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-  }
-  return $places
 }
 
 # The nets over the slices were kept unbuffered for placement alone. Hold is then
@@ -117,9 +173,7 @@ foreach name $touched {
 puts "hold repair: [llength $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-if {[route_shorts $top_dir/route_drc.rpt] > 0} {
-  detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-}
+clear_shorts $top_dir/route_drc.rpt
 write_db $top_dir/routed.odb
 write_def $top_dir/routed.def
 
