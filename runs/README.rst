@@ -58,6 +58,15 @@ sc2  block  scan shift of t21 (r1)      --                   --        --       
 b3   block  testbench of 2f98af4 (r1)   --                   --        --          --                    --           --                   bench.rst
 rs1  slice  release run, SIGNOFF PASS   --                   --        --          --                    --           --                   signoff_r1.rst
 rt1  top    release run, FAIL (open)    --                   --        --          --                    --           --                   signoff_r1.rst
+s11  slice  whole sign-off, PASS        +89.8                0         +12.0 (FF)  0                     0            4,305                link_route.rst
+lb1  top    global route, 66a9ad7       -5.4                 --        --          4,256 tracks          --           --                   link_route.rst
+ls1  top    global route, split         -120.3               --        --          13,740 tracks         --           --                   link_route.rst
+ls2  top    global route, split 2       -151.3               --        --          12,563 tracks         --           --                   link_route.rst
+lc1  top    global route, corridor 1    -123.6               --        --          14,103 tracks         --           --                   link_route.rst
+lc2  top    global route, corridor 2    -74.4                --        --          8,506 tracks          --           --                   link_route.rst
+lc3  top    global route, corridor      -16.4                --        --          8,767 tracks          --           --                   link_route.rst
+s12  slice  sign-off with the band      +19.3                0         +10.8 (FF)  0                     0            --                   link_route.rst
+b4   block  testbench of cc0086d        --                   --        --          --                    --           --                   link_route.rst
 ===  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 
 The synthesis slacks of s1 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of the clean-checkout run r1 (runs s9 and t21). ``excerpts/`` keeps the verdict lines of the sign-off runs.

@@ -60,3 +60,10 @@ Decision
 --------
 
 The corridor over slices 1 and 5 (lc3) is kept: it is the only route with no overflow of its own. Neither route reached a global route without overflow, because of the south channel. The slice takes the band in its own floorplan and abstract, and signs off again with it.
+
+Slice with the band, and the bench of the new RTL
+-------------------------------------------------
+
+- s11: the slice without the band, rebuilt this session, whole sign-off SIGNOFF PASS (27 checks), setup +89.8 ps at SS and hold +12.0 ps at FF, as in r1.
+- s12: the slice with the band (flow of commit dfb99ef, built in a work tree of its own), whole sign-off SIGNOFF PASS (27 checks). Setup at SS fell to +19.3 ps, because 26 rows give way to the band and the cells sit closer; the worst path is ``warp_timeout[2]`` into the compactor's timeout adder, +87.3 ps before. Hold +10.8 ps at FF, IR 0.176% on VDD_MS and 0.192% on VSS at 14.29 mW. The band holds no slice metal on M4 or M6 (read from the GDS), and the abstract leaves it open.
+- b4: the bench of the new RTL (``signoff run --only lock,design,bench``, commit cc0086d with the bench of 9a1334d): 11 of 16 items. Every named load of the requirement passes with every slice at 1.000, the oversubscribed loads keep both ports busy, and the ready bursts, the power-off with a warp on the link and both resets with a warp on the link pass. The five dispatch runs fail on the older phases: random phase 4 (15.5 to 16.0 invocations a cycle on average, up to 21 in single cycles) with slice 1 or 5 at 0.935 to 0.960, and in seeds 37 and 64 the column phase's bar of port 0 busy in every cycle (idle in 17 and 20 of 400), since the link now takes part of the column.
