@@ -90,6 +90,65 @@ foreach mode {func shift} {
 puts "eco: $delayed delay cells in front of ends near hold"
 read_sdc $sdc
 
+# SLEW ON THE ROUTES
+# A net that the router took far round the crowded south channel can still break
+# the slew limit after routing (shared select bit 377 into the near select in run
+# r4: 0.61 ns at SS, and 6 ps of setup with it). Each such net gets a strong buffer
+# beside its driver, which then drives only that short stub.
+set slew_file $top_dir/eco_slew_before.rpt
+report_check_types -max_slew -violators > $slew_file
+set channel [open $slew_file]
+set slew_pins [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} [read $channel]]
+close $channel
+set slew_nets {}
+foreach {line pin_name} $slew_pins {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  }
+  if {$pin ne ""} {
+    lappend slew_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+set slew_buffers 0
+foreach net_name [lsort -unique $slew_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set kept {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[[$iterm getInst] isDoNotTouch]} {
+        lappend kept [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "" || $loads eq {}} {
+    continue
+  }
+  # The instantiated selects are kept untouched; only their input pin moves to the
+  # buffer's net, so the mark is lifted for the insertion alone.
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  set box [[$driver getInst] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  incr slew_buffers
+}
+puts "eco: $slew_buffers nets over the slew limit buffered at their drivers"
+
 # PORT BUFFERS
 # Repair on the routes can take out an input port's buffer: in run t19
 # tile_first[2] met an OR2 and two hold cells directly. Every input port other than
