@@ -67,6 +67,20 @@ lc2  top    global route, corridor 2    -74.4                --        --       
 lc3  top    global route, corridor      -16.4                --        --          8,767 tracks          --           --                   link_route.rst
 s12  slice  sign-off with the band      +19.3                0         +10.8 (FF)  0                     0            --                   link_route.rst
 b4   block  testbench of cc0086d        --                   --        --          --                    --           --                   link_route.rst
+r2   block  clean run, stopped          --                   --        --          --                    --           --                   signoff_r4.rst
+r3   block  clean run, stopped          --                   --        --          --                    --           --                   signoff_r4.rst
+r4   block  make signoff, clean         --                   --        --          --                    --           --                   signoff_r4.rst
+s13  slice  SIGNOFF PASS, recorded      +19.3                0         +10.8 (FF)  0                     0            4,275.5              signoff_r4.rst
+s14  slice  power and IR, two_inv       --                   --        --          --                    --           --                   signoff_r4.rst
+b5   block  testbench of cc0086d (r4)   --                   --        --          --                    --           --                   signoff_r4.rst
+sc3  block  scan shift of r4            --                   --        --          --                    --           --                   signoff_r4.rst
+t23  top    whole sign-off, FAIL        -6.1                 -6.1      --          10,220 tracks         3 (router)   --                   signoff_r4.rst
+r5   top    ECO again on r4             --                   --        --          --                    --           --                   signoff_r4.rst
+t24  top    whole sign-off, FAIL        +17.6                0         +7.0 (FF)   10,220 tracks         3 (router)   --                   signoff_r4.rst
+t25  top    power and IR, two_inv       --                   --        --          --                    --           --                   signoff_r4.rst
+f3   block  flat timing of t24          +24.4                0         +8.5 (FF)   --                    --           --                   signoff_r4.rst
+sc4  block  scan shift of t24           --                   --        --          --                    --           --                   signoff_r4.rst
+r6   top    ECO margin, partial         --                   --        --          --                    --           --                   signoff_r4.rst
 ===  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 
-The synthesis slacks of s1 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of the clean-checkout run r1 (runs s9 and t21). ``excerpts/`` keeps the verdict lines of the sign-off runs.
+The synthesis slacks of s1 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs s13 (clean-checkout run r4) and t24 (run r5). ``excerpts/`` keeps the verdict lines of the sign-off runs.
