@@ -323,3 +323,113 @@ A changed choice (every source on its home port, B's way to port 0 and the link 
      - low
      - The link holds its launch and first-beat registers until port 1 takes the warp, and the arrival keeps its place at port 1.
      - Bench: ready bursts in the dispatch run and the power-off with a warp on the link and a beat held; every warp arrives once, in order.
+
+Review of the make-up departures
+--------------------------------
+
+A change for E3 was reviewed twice from the requirements and the changed plan alone, before its RTL was committed. The first version gave a held-back slice a second departure in the next cycle from its own backlog, with one capture entry, and a behind flag earned while the slice held fewer than six quads that it had not popped (K1 to K6). The second version added second entries, took the make-up from them, and counted warps against pops to find a slice above its rate (L1 to L8). The built design keeps the second version's rules with second entries on slices 6 and 7 only (see the plan, Dispatch merge, Make-up departures, and ``runs/dispatch_harness.rst``). Items G1 to G5 are cases from the review of the plan that the change had to meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Slice 0 alone at four with ``disp0_ready`` low for one cycle: the slice writes its next warp buffer in the cycle after a handover, so the late handover stalls its compactor for a cycle and the quad is lost; the make-up that follows only brings the capture register back into phase.
+     - high
+     - Second entries, which take the slice's next warp on time while the head is held. Built on slices 6 and 7, where the channels had room; the make-up from the backlog stays for slices 0 to 5.
+     - Load harness runs h11 to h13: 37 bound draws of 3,000 below 0.97 with one entry everywhere, 18 with second entries on slices 4 to 7, 24 on slices 6 and 7.
+   * - K2
+     - A slice at four that has lost a few quads holds as many quads that it has not popped as slice 0 at six, so the count of six marks it as above its rate and it never earns a make-up again.
+     - high
+     - The count of two for each warp taken less one for each quad popped, with 8 marking a slice above its rate.
+     - Harness runs h2 against h4 (heavy_6_and_7 draw 257: slice 6 at 0.750, then 1.000); bench case ``slice0_at_six`` (slice 0 at 0.667, slices 4 and 6 at 1.000).
+   * - K3
+     - Slices 4 and 6 become behind by turns and keep the flag, so their first departures outrank a waiting warp of slice 0 for over 1,000 cycles.
+     - high
+     - A head that has waited 7 cycles goes ahead of every other first departure, also within a pair, and behind clears while a slice is above its rate.
+     - Bench wait bounds (13 cycles as the slice's oldest, 26 from the handover) on every run with the pins watched; worst wait in the harness's oversubscribed draws 19 cycles, against 95 with cc0086d.
+   * - K4
+     - Lanes 4, 3, 1, 0, 1, 4, 1, 0 with staggered starts: slice 0 counts as stalled and runs at 0.75.
+     - medium
+     - K2 and K3.
+     - Bench case ``slices_0_and_5_at_four_staggered``: every slice at 1.000.
+   * - K5
+     - A make-up launched on the link takes port 1 two cycles later from a slice whose warp arrives then.
+     - low
+     - A make-up never goes on the link.
+     - Bench check that the warp after a link warp leaves two edges after it; bad input ``makeup-mask-swapped``.
+   * - K6
+     - Size figures disagree between sections, and the change is not in the RTL freeze list.
+     - low
+     - Sizing rewritten from one set of runs; the freeze list names the new commit.
+     - The plan, Sizing, Size and RTL freeze.
+   * - L1
+     - The ready flop that allows a handover at edge e+2 is loaded at e+1, and the plan says that the choice cannot see a warp entering at e+1, so a register of two entries would have to refuse the slice's warp blindly.
+     - high
+     - None needed: the capture register's own ready flop takes the slice's warp valid through three gates, as the register of one entry did; only the choice is blind to it. The plan now says so.
+     - Bench check that the top holds at most one warp of slices 0 to 5 and two of slices 6 and 7; bad input ``capture-third``. Setup at SS on the routed top.
+   * - L2
+     - The link's test for a waiting warp of slice 2 or 3 looks at the current cycle, not at the edge that the launch claims, so the link carries 3 warps in 8 cycles where 4 are needed (slices 0, 4 and 6 at four and slice 3 at one).
+     - high
+     - Open. The rule is that of the RTL freeze and was not changed; it is the cause of the harness's named misses (column_with_slice1_at_two, port 1 idle once in 12 cycles at the launch).
+     - Harness runs h13 and h14, and the column phases of the five dispatch runs (``signoff/pending``).
+   * - L3
+     - A make-up on port 1 stops a launch, since the launch needs port 1 to pick nothing.
+     - high
+     - A launch needs no first departure on port 1. A make-up of slice 2 or 3 stays beside it, and one of slice 1 or B gives way.
+     - Harness run h13; bench cases of the link (``slice4_behind_on_link``, 37 launches followed on seed 11, none overtaking).
+   * - L4
+     - The behind flag clears only on a make-up or an empty register, so slice 0 at six keeps it from the first cycles.
+     - medium
+     - Behind clears while the slice is above its rate.
+     - Bench case ``slice0_at_six``.
+   * - L5
+     - The ports are not work-conserving for every warp that the top holds: the warp behind one that went on the link waits two edges.
+     - low
+     - The specification names that exception, and the bench's idle-port check applies it.
+     - Bench idle-port check on every run with the pins watched; bad input ``idle``.
+   * - L6
+     - Within a pair, the slice that sends back to back leads while its partner is behind, against the key's order.
+     - low
+     - Within a pair a first departure leads a make-up, an aged head and a behind slice lead the rest.
+     - Bench wait bounds (K3).
+   * - L7
+     - The top's size figures do not agree and leave out the second entries.
+     - low
+     - Sizing and Size rewritten (26,289 cells at cc0086d, 29,214 now).
+     - The sign-off's size check on the synthesized top.
+   * - L8
+     - The plan puts the ready flops both with the choice and over slice 6's pins.
+     - low
+     - The ready pins' 300 um run to the flops at the foot of the channel between slices 1 and 2; the text says so.
+     - Setup at SS on the routed top.
+   * - G1
+     - Slice 4 is behind, its warp k is launched on the link at edge e, its next warp is picked for port 0 at e+1, and k reaches port 1 at e+2, overtaking.
+     - high
+     - A slice whose last warp went on the link does not make up.
+     - Bench case ``slice4_behind_on_link`` under the cross-port order check; bad input ``makeup-after-link`` fails that check (a warp left port 0 ahead of an earlier warp on port 1).
+   * - G2
+     - At 16 invocations a cycle every slot of both ports and the link is used, so a make-up only moves the deficit.
+     - high
+     - Behind slices rank first, so the phases settle; the second entries of slices 6 and 7 absorb holds.
+     - Harness full-load and named kinds (runs h13 and h14); the five dispatch runs, whose remaining misses are loads above 16 in some cycles (``signoff/pending``).
+   * - G3
+     - The home-port choice's worst routed path ran from a pick flop clocked 79 ps after the port register through the 400-bit select.
+     - high
+     - The choice's key was kept at eight bits (nine with a redundant class bit lengthened the choice by 13 ps in synthesis), and the pick flops were left at the clock tree's balance.
+     - Slack of the choice at synthesis, placement, global route and after routing (``runs/dispatch_harness.rst``, runs w1 to w6).
+   * - G4
+     - Slice 0 at six with slices 4 and 6 at four: with an age order and a deficit class, slice 0 repays a deficit out of slice 6's slot.
+     - medium
+     - Slice 0 at six is above its rate and never becomes behind.
+     - Bench case ``slice0_at_six``: slices 4 and 6 at 1.000, slice 0 at 0.667.
+   * - G5
+     - The top's cell ceiling.
+     - medium
+     - 29,214 synthesized cells against 52,000; 15 gclk chains of 619 flops at most.
+     - The sign-off's size check and the scan chain check of the placed top.

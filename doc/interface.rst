@@ -113,7 +113,7 @@ Each lane has nine credits. The tile buffer sends a quad on a lane only when it 
 
 The tile buffer's credit counters start at zero at ``rst_n``. The block sends no credit pulse during reset or in the first 16 gclk cycles after the rising edge of ``rst_n``, then returns nine credits on each lane, one per cycle. The tile buffer must be out of reset 16 cycles after the rising edge of ``rst_n``.
 
-A quad with n invocations occupies its slice's compactor for ceil(n/6) cycles. The top takes at most one warp every other cycle from a slice, so a slice takes one quad per cycle while its quads give four invocations or fewer and the ports take its warps (see Dispatch ports), and at most 4/n of a quad per cycle at n invocations above four.
+A quad with n invocations occupies its slice's compactor for ceil(n/6) cycles. The top holds a slice's warp while the ports are busy and can send a held-back slice's next warp in the following cycle (see Dispatch ports), so a slice takes one quad per cycle while its quads give four invocations or fewer and the ports take its warps. Above four invocations a slice is never given the priority of a held-back slice, and it takes 4/n of a quad per cycle at n invocations when the ports have no spare room.
 
 The last invocation of a quad is written into a warp buffer at most 9 cycles after the quad stood on the ``tile_*`` pins, counting the cycle in which it stood there as the first, when the quad finds its slice empty and a free warp buffer. When the port is also free, the warp that holds this invocation is on the dispatch port at most 15 cycles after the quad stood on the pins, or 17 when it travels by the link (see Dispatch ports).
 
@@ -122,7 +122,7 @@ Dispatch ports
 
 Each warp leaves exactly once, on one port. A warp is taken in a cycle in which ``dispN_valid`` and ``dispN_ready`` are both high. While ``dispN_valid`` is high and ``dispN_ready`` low, ``dispN_valid`` and ``dispN_data`` hold. ``disp0_valid`` and ``disp1_valid`` are low while ``rst_n`` is low.
 
-A slice hands a closed warp to the top at an edge at which its warp output's valid and ready are both high. The top holds one warp of each slice and takes a slice's next warp at the earliest at the edge on which the held one leaves for a port, so it takes at most one warp every other cycle from a slice. The ports reach the slices as follows.
+A slice hands a closed warp to the top at an edge at which its warp output's valid and ready are both high. The top holds at most one warp of each of slices 0 to 5 and at most two of slices 6 and 7, takes at most one warp of a slice at an edge, and sends a slice's warps in the order in which they were handed over. The oldest warp of a slice leaves at the earliest two edges after the slice's previous warp left or after its own handover, whichever is later (a first departure). The next warp can also leave at the edge after the previous one (a make-up), but only into a place that no first departure takes, and never right after a warp that left on the link. The ports reach the slices as follows.
 
 =======  ==========================  ==========================================================
 Slice    Port 0                      Port 1
@@ -136,11 +136,11 @@ Slice    Port 0                      Port 1
 
 Slices 4 and 6 share one way out of their column, and slices 5 and 7 share one way down over slice 1, so at most one warp of each of these pairs leaves its held place in a cycle. The link carries one warp of slice 4 or 6 to port 1 in two beats of 200 bits. It takes a warp at most every other cycle, and the warp is on port 1 two cycles later than it would have been on port 0.
 
-A warp handed over at edge t is on a port (``dispN_valid`` high with its data) at the earliest in the cycle after edge t+2, or after edge t+4 by the link. While both ports are ready, a port never shows valid low in the cycle after edge t+2 while a warp that it can take directly was handed over at edge t or earlier and is neither on a port nor on the link, unless a warp of the same pair (4 and 6, or 5 and 7) left its held place for the other port or the link at the same time. Port 1 takes a warp arriving on the link ahead of every other warp. The link is used only when the block can send the warp to port 1 without holding back a slice that sends a warp every other cycle to port 1.
+A warp handed over at edge t is on a port (``dispN_valid`` high with its data) at the earliest in the cycle after edge t+2, or after edge t+4 by the link. A make-up warp is on a port at the earliest in the cycle after edge t+1, where t is also the edge at which the slice's previous warp went onto a port. A warp leaves the top when it goes into a port's register or onto the link, and the warp of the same slice that follows a warp on the link leaves the top two edges after it at the earliest. While both ports are ready, a port never shows valid low in the cycle after edge t+2 while a warp that it can take directly was handed over at edge t or earlier, is neither on a port nor on the link, and is the oldest such warp of its slice, whose previous warp left the top at edge t or earlier, unless a warp of the same slice or of the same pair (4 and 6, or 5 and 7) left the top for the other port or the link at the same edge. Port 1 takes a warp arriving on the link ahead of every other warp. The link is used only when the block can send the warp to port 1 without holding back a slice that sends a warp every other cycle to port 1.
 
 The warps of one slice that leave on one port leave in the order in which they were closed. The order between slices is free. A warp of a slice can leave on one port before an earlier warp of the same slice leaves on the other only if the other port's ready was low in some cycle after that earlier warp was handed over. While both ports are always ready every slice's warps therefore leave in the order in which they were closed, and two warps of one slice may leave in the same cycle on the two ports, the earlier one on port 1.
 
-Each port takes at most one warp per cycle. A slice whose warp is waiting sends it within 16 cycles while both ports are ready, so every slice keeps a share of the ports when they are oversubscribed.
+Each port takes at most one warp per cycle. While both ports are ready, the oldest warp of a slice is on a port at most 13 cycles after its slice's previous warp left the top or after its own handover, whichever is later, and every warp at most 26 cycles after its handover, so every slice keeps a share of the ports when they are oversubscribed.
 
 Every slice takes one quad per cycle, while both ports are always ready, when each slice's quads give four invocations or fewer and the eight slices together give at most 16 invocations per cycle. The bench measures this as at least 0.97 quads per cycle for every slice over a window of steady load. At the peak, where every quad gives four invocations and both ports are always ready, the block dispatches 16 invocations per cycle.
 

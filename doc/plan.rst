@@ -72,17 +72,17 @@ W  Cells   Registers  Area (um2)  Worst slack, ideal
 
 W = 6 comes nearest the planned 26,000 cells and is the chosen width. A sixteen-invocation quad then takes three select cycles and ends in cycle 7, and the slice itself takes quads of up to six invocations at one per cycle. At the block's ports a slice is held to one warp every other cycle by its capture register (see Dispatch merge), so at one quad per cycle it sends four invocations a quad, and W above 4 buys latency, not throughput.
 
-The top synthesized to 28,103 cells (8,641 registers) against the planned 18,000. The difference is the warp path. Each slice's warp output is captured in a register next to its clamps (401 flops a slice), so that the ready path from a dispatch port never crosses a channel and a slice in one cycle. The count stays inside the locked size bar of 36,000 cells.
+The top's first synthesis gave 28,103 cells (8,641 registers, run p1) against the first estimate of 18,000. The difference is the warp path. Each slice's warp output is captured in a register next to its clamps (401 flops a slice), so that the ready path from a dispatch port never crosses a channel and a slice in one cycle, and the link and the ports' output and skid registers add 1,600 flops more. The estimate left these registers out. The top's planned size is therefore 26,000 cells, from its synthesis at the RTL freeze of commit cc0086d (26,289 cells, run r10), and its size limit is 52,000 cells. The second entries of slices 6 and 7 and the make-up rules bring it to 29,214 (see Size).
 
-=====  =============  ===========  ===============
-Level  Planned cells  Synthesized  Placed (run p1)
-=====  =============  ===========  ===============
-slice  26,000         25,032       27,540
-top    18,000         28,103       43,374
-block  226,000        228,359      263,694
-=====  =============  ===========  ===============
+=====  =============  ==================  ==================  ============
+Level  Planned cells  First synthesis p1  cc0086d, synthesis  Placed, r10
+=====  =============  ==================  ==================  ============
+slice  26,000         25,032              25,032              28,820
+top    26,000         28,103              26,289              48,008
+block  234,000        228,359             226,545             278,568
+=====  =============  ==================  ==================  ============
 
-The placed counts include repair and port buffers and the scan-enable trees, and leave out taps.
+The planned top was 18,000 cells until the RTL freeze of commit cc0086d, and the block 226,000. The placed counts include repair and port buffers, the scan-enable trees and the buffers of the top's streams, and leave out taps, so the placed block is about 279,000 cells against the estimate of about 226,000.
 
 Floorplan
 ---------
@@ -139,17 +139,34 @@ With these ways every load inside the requirement has room. In every cut of the 
 Choice
 ~~~~~~
 
-The choice is made one cycle ahead, from flops (``srs_top_arbiter``). In cycle c it looks at the capture registers' valid flops, leaves out those whose warp leaves at the next edge, and picks what each port and the link take at edge c+2. The picks are registered at edge c+1 and drive every select of 400 bits from flops. The registered pick of a slice also sets its capture register's ready flop, so the capture register takes the slice's next warp on the edge on which its held warp leaves. A capture register then passes one warp every other cycle, each warp waiting one cycle, which keeps a slice at four invocations a quad at its rate. A second entry per capture register would add 3,208 flops, 775 per chain on the top's fixed scan ports against the limit of 700, and would let a slice on heavy quads take more than its share of port 0. It is not used.
+The choice is made one cycle ahead, from flops (``srs_top_arbiter``). In cycle c it looks at the capture registers' valid flops, leaves out those whose warp leaves at the next edge, and picks what each port and the link take at edge c+2. The picks are registered at edge c+1 and drive every select of 400 bits from flops. The registered pick of a slice also sets its capture register's ready flop, so a full capture register takes the slice's next warp on the edge on which its head leaves. A capture register holds two warps, and its head leaves at the earliest two edges after it became the head, so a slice at four invocations a quad keeps its rate from first departures alone. A slice that was held back leaves again in the next cycle where there is room (see Make-up departures).
 
 - The ports are work-conserving: neither stays idle while a warp that it can take directly waits, except for the second slice of a pair whose partner leaves in that cycle.
-- Every pair of slices is compared at once on a key. A slice that offered a further warp while its capture register was full comes first, because its lane stalls next. Then come the slices that send back to back (the last warp left at the last edge and the next is already held), while no warp has waited 4 cycles, then the oldest warp. Among equal keys a pointer that moves by three slices each cycle decides. Within a pair the slice that sends back to back leads unless its partner has waited two cycles.
+- Every pair of slices is compared at once on a key. A first departure that has waited 7 cycles comes first, then the first departure of a behind slice, and a make-up departure comes last. Among the others a slice that holds or offers a further warp comes first, because its lane stalls next. Then come the slices that send back to back (the last warp left at the last edge and the next is already held), while no warp has waited 4 cycles, then the oldest warp. Among equal keys a pointer that moves by three slices each cycle decides. Within a pair a first departure leads a make-up and a behind slice leads the other, and then the slice that sends back to back leads unless its partner has waited two cycles.
 - Where one source of slice 1 and B is first at both ports, it goes to the port whose second candidate comes later in that order, so both ports stay busy.
 - The link is not work-conserving. A launch claims port 1 two cycles later, and is made only when port 1 picks nothing else in this cycle and neither slice 2 nor slice 3 waits. A then goes to the link when it does not take port 0, or when port 0 has another candidate. The arriving warp goes first at port 1. Taking the link whenever it is free would crowd out slices 2 and 3 (slices 0, 4, 6, 2 and 3 at 4, 3, 1, 4 and 4 invocations offer port 1 1.125 warps per cycle).
-- Once a warp has waited 4 cycles the ports are oversubscribed, and the slices that send back to back lose their place. A waiting warp is then sent within 16 cycles while both ports are ready.
+- Once a warp has waited 4 cycles the ports are oversubscribed, and the slices that send back to back lose their place. A head that has waited 7 cycles goes ahead of every other first departure.
+
+Make-up departures
+^^^^^^^^^^^^^^^^^^
+
+A capture register of one entry passes one warp every other cycle, which is exactly the rate of a slice at four invocations a quad. A slice's pipeline writes its next warp buffer in the cycle after it hands one over, so a slice at four that is held back for one cycle stalls its compactor for that cycle and loses the quad for good. A slice therefore can leave twice in successive cycles, and the capture registers of slices 6 and 7 have a second entry:
+
+- The head leaves as before, at the earliest two edges after it became the head (a first departure). The warp behind a head that leaves at the next edge, in a second entry or offered by the slice, can be picked in the same cycle for the edge after (a make-up departure). A slice can then leave in successive cycles while make-ups find room.
+- A capture register with a second entry takes the slice's next warp at any edge after which it holds two warps at most, so a held-back slice hands its next warp over on time and its compactor does not stall. The one-entry registers of slices 0 to 5 take the next warp at the edge on which the head leaves, as before.
+- A slice is behind when its head was not taken, with a further warp behind it, in a cycle in which the choice could take it. Behind is one flop a slice. It is cleared when the slice makes up, when its capture register is empty, and while the slice is above its rate.
+- A behind slice's first departure ranks ahead of every other first departure but a warp that has waited 7 cycles, so that a slice that lost a cycle gets the next one, and no slice waits without bound behind others that keep becoming behind.
+- A make-up departure ranks after every first departure. It takes only a slot that no first departure wants, and a launch on the link goes ahead of a make-up of slice 1 or B on port 1. The ports stay work-conserving for every warp that the top holds, except the warp behind one that went on the link, which leaves two edges after it.
+- A slice above its rate (slice 0 at six invocations a quad) never becomes behind. The top counts two for each warp that it takes from a slice and one for each quad that the slice pops, down to zero and up to 15. The count stays near zero at four invocations a quad, falls at fewer and climbs at more, and a count of 8 or more marks the slice as above its rate. A count of quads in the slice's FIFO does not tell the two apart, because a slice at four that has lost quads holds as many as one at six.
+- A slice whose last warp went on the link does not make up, and a make-up never goes on the link. The next warp then leaves two edges after the launch at the earliest and is on port 0 in the cycle in which the link's warp is on port 1.
+
+A make-up warp is on its port in the cycle after edge t+1 for a handover at edge t, and only when the slice's previous warp left at edge t.
+
+Second entries in more capture registers meet more loads in the load harness (18 draws below 0.97 of 3,000 with slices 4 to 7 against 24 with slices 6 and 7, ``runs/dispatch_harness.rst``), but the entries of slices 0 to 5 fill the bins under those slices and the channel above the south arm, where the streams to both ports pass: global routing went 20,500 tracks over its reserve with all eight and about 9,500 with slices 4 to 7, and neither closed setup. Slices 6 and 7 stand in the north row, whose channels had room. Their second entries are clock-gated, and each head loads from the slice or from the second entry through a select of 400 bits, driven by a copy of the second entry's valid flop that stands with the selects.
 
 The first and second candidates of each port, and port 0's candidate in place of A for each possible pick of port 1, are found side by side from the comparisons, so that the choice is about 20 gates deep.
 
-Each port has an output and a skid register. A pick is registered only if its port will hold a free register at the next edge, which ``disp0_ready`` and ``disp1_ready`` decide in the same cycle on a short path outside the choice (ready, the output and skid valid flops, the registered pick, then an AND at each pick flop and capture ready flop). The ready inputs arrive 460 ps into the cycle, which leaves 404 ps for that AND and up to about 300 um of wire to the farthest ready flop, over slice 6's pins.
+Each port has an output and a skid register. A pick is registered only if its port will hold a free register at the next edge, which ``disp0_ready`` and ``disp1_ready`` decide in the same cycle on a short path outside the choice (ready, the output and skid valid flops, the registered pick, then an AND at each pick flop and capture ready flop). The ready inputs arrive 460 ps into the cycle, which leaves 404 ps for that AND and up to about 300 um of wire from the ready pins to the pick and ready flops at the foot of the channel between slices 1 and 2.
 
 Order
 ~~~~~
@@ -159,12 +176,12 @@ A slice's warps leave one port in the order in which they were closed, because e
 Timing
 ~~~~~~
 
-The longest path of the choice runs from the valid and wait flops through the comparisons, the pairs' candidates, the two ports' first and second candidates and the ready qualifier to the pick flops and to the capture registers' ready flops: about 20 gates, or 700 ps at the slow corner. The ready flops therefore stand with the choice, not at the slices' pins. A ready flop reaches its slice's pin over up to 300 um of wire, about 230 ps, well inside the slice's input budget of 450 ps. It cannot see a warp that enters a capture register at the same edge (the slice's 500 ps output budget, up to 220 ps of wire to the valid flops and the choice exceed the 864 ps left after uncertainty), which the cycle of waiting above accounts for. The data path now starts at the pick flops: a select of 400 bits, the leg of up to 101.5 um and the port's register, about 450 ps. Each beat of the link crosses 400 to 500 um of buffered wire through the corridor (below), about 300 ps, with a buffer on each side of the slice it crosses and two over slice 2 or 3 where it drops to port 1. A warp reaches its port one cycle later than before, and two cycles more on the link.
+The longest path of the choice runs from the valid and wait flops through the comparisons, the pairs' candidates, the two ports' first and second candidates and the ready qualifier to the pick flops and to the capture registers' ready flops: about 20 gates, or 700 ps at the slow corner. The ready flops therefore stand with the choice, not at the slices' pins. A ready flop reaches its slice's pin over up to 300 um of wire, about 230 ps, well inside the slice's input budget of 450 ps. The choice cannot see a warp that enters a capture register at the same edge (the slice's 500 ps output budget, up to 220 ps of wire to the valid flops and the choice exceed the 864 ps left after uncertainty), which the cycle of waiting above accounts for. The capture register's own ready flop does see it: the slice's warp valid reaches that flop's input through three gates, as in the register of one entry, so a full register never takes a third warp. The data path now starts at the pick flops: a select of 400 bits, the leg of up to 101.5 um and the port's register, about 450 ps. Each beat of the link crosses 400 to 500 um of buffered wire through the corridor (below), about 300 ps, with a buffer on each side of the slice it crosses and two over slice 2 or 3 where it drops to port 1. A warp reaches its port one cycle later than before, and two cycles more on the link.
 
 Size
 ~~~~
 
-The link adds 400 launch flops, 200 first-beat flops and 200 beat selects, B's way to port 0 400 selects and the link's input to port 1 400 gates, and the choice's pick flops about 30 flops. The top's gclk flops grow from 7,799 to 8,420, 562 at most on each of its fifteen chains. The synthesized top has 26,486 cells, inside its limit of 36,000, which the sign-off's size check applies to the synthesized netlist. The placed count is higher (repair, port and link buffers, scan-enable trees) and is not bound by that limit.
+The link adds 400 launch flops, 200 first-beat flops and 200 beat selects, B's way to port 0 400 selects and the link's input to port 1 400 gates, and the choice's pick flops about 30 flops. The top's gclk flops grew from 7,799 to 8,420 with the link. The second entries of slices 6 and 7, the choice's new flops and the rate counts bring the synthesized top from 26,289 cells at the RTL freeze of cc0086d to 29,214, inside its limit of 52,000, which the sign-off's size check applies to the synthesized netlist. The placed count is higher (repair, port and link buffers, scan-enable trees) and is not bound by that limit.
 
 Placement of the merge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -253,7 +270,7 @@ The quick estimate with the bench's workload activity (``make top-ir-estimate``)
 Scan
 ----
 
-Every flop is a scan flop but those of the reset synchronisers. Plain flops are swapped for their scan twins after the floorplan and chained by location after a first placement. The slice has ten chains (5,433 flops, 544 at most in one chain). The scan ports were fixed at 88 before the first synthesis, when the top was planned at 18,000 cells, and its 8,552 gclk flops then gave 1,222 to each of seven chains, over the limit of 700. The top now has 96 scan ports. Chains 10i to 10i+9 belong to slice i and pass through its clamps, chains 80 to 94 take the top's gclk flops (562 at most since the link, 8,420 in all) and chain 95 its 83 cfg_clk flops.
+Every flop is a scan flop but those of the reset synchronisers. Plain flops are swapped for their scan twins after the floorplan and chained by location after a first placement. The slice has ten chains (5,433 flops, 544 at most in one chain). The scan ports were fixed at 88 before the first synthesis, when the top was planned at 18,000 cells, and its 8,552 gclk flops then gave 1,222 to each of seven chains, over the limit of 700. The top now has 96 scan ports. Chains 10i to 10i+9 belong to slice i and pass through its clamps, chains 80 to 94 take the top's gclk flops (619 at most with the second entries of slices 6 and 7, 9,280 in all) and chain 95 its 83 cfg_clk flops. Second entries in all eight capture registers would have put about 777 flops on each of those chains and needed at least 17 of them.
 
 RTL freeze
 ----------
