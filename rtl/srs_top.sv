@@ -223,6 +223,8 @@ module srs_top (
   logic [7:0]          warp_valid;
   logic [7:0][399:0]   warp_data;
   logic [7:0]          slice_idle;
+  logic [7:0]          above_rate;
+  logic [7:0]          warp_taken;
 
   assign clamp_enable = clamp_open | test_mode;
   // The slices also enter reset with the reset pin, through the synchroniser's
@@ -295,7 +297,9 @@ module srs_top (
     .rst_n       (gclk_rst_n),
     .drop        (drop),
     .pop         (pop),
-    .tile_credit (tile_credit_q)
+    .handed      (warp_taken),
+    .tile_credit (tile_credit_q),
+    .above_rate  (above_rate)
   );
 
   // DISPATCH PORTS
@@ -306,6 +310,7 @@ module srs_top (
     .rst_n       (gclk_rst_n),
     .test_mode   (test_mode),
     .warp_valid  (warp_valid),
+    .above_rate  (above_rate),
     .warp_data   (warp_data),
     .warp_ready  (warp_ready),
     .disp0_valid (disp0_valid_q),
@@ -314,7 +319,8 @@ module srs_top (
     .disp1_valid (disp1_valid_q),
     .disp1_data  (disp1_data),
     .disp1_ready (disp1_ready),
-    .empty       (dispatch_empty)
+    .empty       (dispatch_empty),
+    .taken       (warp_taken)
   );
 
   // DRAIN

@@ -3,7 +3,8 @@ module srs_top_arbiter (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [7:0] held_valid,
-  input  logic [7:0] backlog,       // the slice offered a further warp at the last edge
+  input  logic [7:0] backlog,       // a further warp waits behind the head or is offered
+  input  logic [7:0] above_rate,    // the slice closes more than a warp for every two quads
   input  logic [1:0] room,          // port p has a free register for a pick registered now
   input  logic       link_full,
   output logic [7:0] leave,         // slice's held warp leaves at the next edge
@@ -28,8 +29,9 @@ module srs_top_arbiter (
   // oversubscribed ports, where only age and turns share them out.
   localparam int URGENT = 4;
 
-  // A slice that sends back to back goes first, and a warp that has waited AGED
-  // cycles ranks with it. Within a rank the oldest warp goes first.
+  // A warp that has waited AGED cycles goes ahead of every other first departure, then
+  // come the behind slices, the slices that offer a further warp and those that send
+  // back to back. Within a rank the oldest warp goes first.
   localparam int AGED = 7;
 
   logic [7:0][2:0] waited;          // cycles a held warp has waited, saturating
@@ -37,28 +39,42 @@ module srs_top_arbiter (
   logic [7:0]      left;            // a warp of the slice left at the last edge
   logic            any_waiting;     // a warp had waited URGENT cycles at the last edge
   logic [7:0]      eligible;
+  logic [7:0]      standing;        // a head that does not leave at the next edge
+  logic [7:0]      makeup;          // the warp behind a leaving head, picked for the edge after
+  logic [7:0]      behind;          // a head held back with a warp behind it, until a make-up
+  logic [7:0]      aged;            // waited AGED cycles or more
+  logic [7:0]      linked;          // the slice's warp that leaves at the next edge goes on the link
   logic [7:0]      ranked;
   logic            prefer_6;
   logic            prefer_7;
   logic [2:0]      turn;            // slice that goes first among equal keys
   logic            arrive;          // port 1 takes the link's warp at the next edge
 
-  assign eligible = held_valid & ~leave;
+  assign standing = held_valid & ~leave;
+
+  // MAKE-UP
+  // The warp behind a head that leaves at the next edge is the head after that edge, so
+  // it can be picked now to leave a cycle later. A warp that went on the link reaches
+  // port 1 two cycles later, so a make-up after it on port 0 would overtake it.
+  assign linked = {1'b0, launch && turn_6, 1'b0, launch && !turn_6, 4'b0000};
+  assign makeup = leave & backlog & ~linked;
+  assign eligible = standing | makeup;
 
   // A slice whose warp left at the last edge and that holds its next one already
   // sends back to back, and keeps its rate only if this warp leaves at once.
-  assign ranked = left & ~urgent & {8{!any_waiting}};
+  assign ranked = left & standing & ~urgent & {8{!any_waiting}};
 
   // PAIRS
   logic candidate_6;
   logic candidate_7;
 
-  logic [3:0] pair_age [4:7];
+  logic [6:0] pair_age [4:7];
 
   // Within a pair a slice that sends back to back leads, unless its partner has
   // waited two cycles, so a heavy slice keeps its rate and the other one its share.
   for (genvar slice = 4; slice < 8; slice++) begin : g_pair_age
-    assign pair_age[slice] = {ranked[slice] && waited[slice ^ 2] < 3'd2, waited[slice]};
+    assign pair_age[slice] = {standing[slice], waited[slice] >= 3'(AGED), behind[slice] && standing[slice],
+                              ranked[slice] && waited[slice ^ 2] < 3'd2, waited[slice]};
   end
 
   assign candidate_6 = eligible[6] &&
@@ -71,11 +87,13 @@ module srs_top_arbiter (
   // rows afterwards, so the order costs one comparison of depth. A slice that sends
   // back to back and a warp that has waited AGED cycles form the first class, then
   // the oldest warp goes first, and among equal keys the slice nearest after turn.
-  logic [7:0][5:0] key;
+  logic [7:0][7:0] key;
   logic [7:0][7:0] ahead;           // slice i goes before slice j
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_key
-    assign key[slice] = {backlog[slice], ranked[slice] || waited[slice] >= 3'(AGED), waited[slice], ranked[slice]};
+    assign aged[slice] = waited[slice] >= 3'(AGED);
+    assign key[slice] = {standing[slice], aged[slice], behind[slice] && standing[slice], backlog[slice] && standing[slice],
+                         ranked[slice], waited[slice]};
   end
 
   always_comb begin
@@ -99,11 +117,13 @@ module srs_top_arbiter (
   endfunction
 
   logic [5:0]      source_valid;
+  logic [5:0]      source_first;    // a source with a first departure
   logic [5:0]      source_rank;
   logic [5:0][5:0] precedes;        // source i goes before source j
 
   assign source_valid = {eligible[3], eligible[2], eligible[5] || eligible[7], eligible[1],
                          eligible[4] || eligible[6], eligible[0]};
+  assign source_first = {standing[3], standing[2], standing[5] || standing[7], standing[1], standing[4] || standing[6], standing[0]};
   assign source_rank = {ranked[3], ranked[2], candidate_7 ? ranked[7] : ranked[5], ranked[1],
                         candidate_6 ? ranked[6] : ranked[4], ranked[0]};
 
@@ -207,21 +227,26 @@ module srs_top_arbiter (
 
   // LINK
   // A launch claims port 1 two cycles later, so it is made only in a cycle in which
-  // port 1 has nothing else to take: no slice that it reaches directly waits, or it
-  // takes a warp off the link. Pair 4/6 then takes port 0 when nothing else would,
-  // and otherwise the link. Port 1 then picks nothing, so port 0's pick is its
-  // first candidate, and the link's choice is found beside the ports' choice.
+  // port 1 has no first departure to take: no slice that it reaches directly waits, or
+  // it takes a warp off the link. Pair 4/6 then takes port 0 when nothing else would,
+  // and otherwise the link. Port 1 then keeps only a make-up of slice 2 or 3, which
+  // port 0 cannot take, so port 0's pick is its first candidate, and the link's
+  // choice is found beside the ports' choice.
+  localparam logic [5:0] PORT1_ONLY = 6'b110000;
   logic       link_open;
   logic [5:0] instead0;
   logic       to_link;
   logic [5:0] final0;
+  logic [5:0] final1;
   logic       launch_pick;
 
-  assign link_open = !launch && valid1 == '0 && source_valid[PAIR_A];
+  assign link_open = !launch && (valid1 & source_first) == '0 && (candidate_6 ? standing[6] : standing[4]) &&
+                     source_valid[PAIR_A];
   assign instead0 = first_of(valid0 & ~(6'(1) << PAIR_A), precedes);
   assign to_link = link_open && best0[PAIR_A] && instead0 != '0;
   assign launch_pick = link_open && (!best0[PAIR_A] || instead0 != '0);
   assign final0 = to_link ? instead0 : pick0;
+  assign final1 = launch_pick ? pick1 & PORT1_ONLY : pick1;
 
   // COMMIT
   // A pick is registered only where its port or the link will have room, which the
@@ -240,18 +265,18 @@ module srs_top_arbiter (
   logic       pair_b_pick;
 
   assign pair_a_pick = final0[PAIR_A] || launch_pick;
-  assign pair_b_pick = final0[PAIR_B] || pick1[PAIR_B];
+  assign pair_b_pick = final0[PAIR_B] || final1[PAIR_B];
 
   assign want0 = {final0[PAIR_B] && candidate_7, final0[PAIR_A] && candidate_6,
                   final0[PAIR_B] && !candidate_7, final0[PAIR_A] && !candidate_6,
                   2'b00, final0[S1], final0[S0]};
-  assign want1 = {pick1[PAIR_B] && candidate_7, 1'b0, pick1[PAIR_B] && !candidate_7, 1'b0,
-                  pick1[S3], pick1[S2], pick1[S1], 1'b0};
+  assign want1 = {final1[PAIR_B] && candidate_7, 1'b0, final1[PAIR_B] && !candidate_7, 1'b0,
+                  final1[S3], final1[S2], final1[S1], 1'b0};
   assign want_link = {1'b0, launch_pick && candidate_6, 1'b0, launch_pick && !candidate_6, 4'b0000};
 
   assign link_room = !link_full || arrive || room[1];
   assign commit0 = room[0] && final0 != '0;
-  assign commit1 = room[1] && (claim || pick1 != '0);
+  assign commit1 = room[1] && (claim || final1 != '0);
   assign commit_link = launch_pick && link_room;
   assign leave_next = (want0 & {8{room[0]}}) | (want1 & {8{room[1]}}) | (want_link & {8{link_room}});
 
@@ -277,17 +302,19 @@ module srs_top_arbiter (
       prefer_6 <= 1'b0;
       prefer_7 <= 1'b0;
       turn <= 3'd0;
+      behind <= '0;
     end else begin
       leave <= leave_next;
       left <= leave;
       for (int slice = 0; slice < 8; slice++) begin
-        waited[slice] <= eligible[slice] && !leave_next[slice] ? waited_more[slice] : 3'd0;
-        urgent[slice] <= eligible[slice] && !leave_next[slice] && waited[slice] >= 3'(URGENT - 1);
+        waited[slice] <= standing[slice] && !leave_next[slice] ? waited_more[slice] : 3'd0;
+        urgent[slice] <= standing[slice] && !leave_next[slice] && waited[slice] >= 3'(URGENT - 1);
       end
-      any_waiting <= |(eligible & urgent);
+      any_waiting <= |(standing & urgent);
+      behind <= held_valid & ~above_rate & ((behind & ~(makeup & leave_next)) | (standing & backlog & ~leave_next));
       turn <= turn + 3'd3;
       port0_pick <= {4{commit0}} & final0[3:0];
-      port1_pick <= {5{commit1}} & (claim ? 5'b10000 : {1'b0, pick1[S3], pick1[S2], pick1[PAIR_B], pick1[S1]});
+      port1_pick <= {5{commit1}} & (claim ? 5'b10000 : {1'b0, final1[S3], final1[S2], final1[PAIR_B], final1[S1]});
       launch <= commit_link;
       if (pair_a_pick) begin
         turn_6 <= candidate_6;

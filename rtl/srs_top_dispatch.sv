@@ -4,6 +4,7 @@ module srs_top_dispatch (
   input  logic                rst_n,
   input  logic                test_mode,
   input  logic [7:0]          warp_valid,
+  input  logic [7:0]          above_rate,
   input  logic [7:0][399:0]   warp_data,
   output logic [7:0]          warp_ready,
   output logic                disp0_valid,
@@ -12,7 +13,8 @@ module srs_top_dispatch (
   output logic                disp1_valid,
   output logic [399:0]        disp1_data,
   input  logic                disp1_ready,
-  output logic                empty
+  output logic                empty,
+  output logic [7:0]          taken         // a warp of the slice was taken at the last edge
 );
 
   logic [7:0]          held_valid;
@@ -33,7 +35,9 @@ module srs_top_dispatch (
 
   // CAPTURE REGISTERS
   for (genvar slice = 0; slice < 8; slice++) begin : g_source
-    srs_top_capture u_capture (
+    srs_top_capture #(
+      .SECOND_ENTRY (slice >= 6)
+    ) u_capture (
       .clk        (clk),
       .rst_n      (rst_n),
       .test_mode  (test_mode),
@@ -42,6 +46,7 @@ module srs_top_dispatch (
       .in_ready   (warp_ready[slice]),
       .out_valid  (held_valid[slice]),
       .backlog    (backlog[slice]),
+      .taken      (taken[slice]),
       .out_data   (held_data[slice]),
       .leave      (leave[slice]),
       .leave_next (leave_next[slice])
@@ -54,6 +59,7 @@ module srs_top_dispatch (
     .rst_n      (rst_n),
     .held_valid (held_valid),
     .backlog    (backlog),
+    .above_rate (above_rate),
     .room       (room),
     .link_full  (link_full),
     .leave      (leave),

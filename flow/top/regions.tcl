@@ -151,11 +151,13 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [expr {$bit == 1 ? "warp_valid" : "warp_data\[[expr {$bit - 2}]\]"}]
-  } elseif {[regexp {^u_dispatch\.g_source\[(\d)\]\.u_capture\.(out_valid|in_ready|backlog)} $name -> slice]} {
+  } elseif {[regexp {^u_dispatch\.g_source\[(\d)\]\.u_capture\.(g_second\.)?(out_valid|second_valid|in_ready|offered|taken)} $name -> slice]} {
     lappend choice_cells $inst
     continue
-  } elseif {[regexp {^u_dispatch\.g_source\[(\d)\]\.u_capture\.(\w+)(\[(\d+)\])?} $name -> slice register - bit]} {
-    set pin [expr {$register eq "out_data" ? "warp_data\[$bit\]" : "warp_valid"}]
+  } elseif {[regexp {^u_dispatch\.g_source\[(\d)\]\.u_capture\.g_second\.second_select} $name -> slice]} {
+    set pin "warp_data\[200\]"
+  } elseif {[regexp {^u_dispatch\.g_source\[(\d)\]\.u_capture\.(g_second\.)?(\w+)(\[(\d+)\])?} $name -> slice - register - bit]} {
+    set pin [expr {$register in {out_data second_data} ? "warp_data\[$bit\]" : "warp_valid"}]
   } elseif {[regexp {^u_dispatch\.u_(\w+)_select\.g_bit\[(\d+)\]\.} $name -> select bit]} {
     set slice [dict get $select_slices $select]
     set pin "warp_data\[$bit\]"
@@ -193,7 +195,7 @@ foreach inst [$block getInsts] {
 
 # The choice drives the selects of all four slices' bins and the takes of every
 # capture register, so it stands where the south channel meets the channel
-# between slices 1 and 2. The capture registers' valid, ready and backlog flops
+# between slices 1 and 2. The capture registers' valid, ready and offer flops
 # stand with it, since the choice reads them at the start of its cycle and writes
 # the ready flops at its end. A ready flop reaches its slice's pin well inside the
 # slice's input budget of 450 ps. That channel's foot, three channel heights tall, also

@@ -234,10 +234,12 @@ module srs_clamp_tb;
   bind srs_top_credit srs_clamp_watch #(.CONTROL(1)) u_watch (.clk(clk),
     .state({wait_count, granted, tile_credit, g_lane[0].pending, g_lane[1].pending,
             g_lane[2].pending, g_lane[3].pending, g_lane[4].pending, g_lane[5].pending,
-            g_lane[6].pending, g_lane[7].pending}));
+            g_lane[6].pending, g_lane[7].pending, g_lane[0].excess, g_lane[1].excess, g_lane[2].excess,
+            g_lane[3].excess, g_lane[4].excess, g_lane[5].excess, g_lane[6].excess, g_lane[7].excess,
+            above_rate}));
   bind srs_top_arbiter srs_clamp_watch #(.CONTROL(1)) u_watch (.clk(clk),
     .state({leave, left, waited, urgent, any_waiting, turn, prefer_6, prefer_7, turn_6, turn_7,
-            port0_pick, port1_pick, launch}));
+            port0_pick, port1_pick, launch, behind}));
   bind srs_top_link srs_clamp_watch #(.CONTROL(1)) u_watch_control (.clk(clk),
     .state({link_full, link_second}));
   bind srs_top_link srs_clamp_watch u_watch_data (.clk(clk), .state({launch_data, first_data}));
@@ -245,7 +247,7 @@ module srs_clamp_tb;
     .state({disp_valid, skid_valid}));
   bind srs_top_port srs_clamp_watch u_watch_data (.clk(clk), .state({disp_data, skid_data}));
   bind srs_top_capture srs_clamp_watch #(.CONTROL(1)) u_watch_control (.clk(clk),
-    .state({out_valid, in_ready, backlog}));
+    .state({out_valid, second_valid, in_ready, offered, taken}));
   bind srs_top_capture srs_clamp_watch u_watch_data (.clk(clk), .state(out_data));
 
   // The clock gate's latch shows on the gated clock in the high phase of gclk.
