@@ -17,7 +17,8 @@ detailed_route -output_drc $top_dir/route_drc.rpt -bottom_routing_layer M2 -top_
 # Shorts left by the router stop the extraction. They sit on M2 at the pins of
 # crowded port bins. The cells within a micron of each short are padded by two
 # sites and legalized again, and the nets of every cell that moved lose their wires
-# and are routed again.
+# and are routed again. A pass can leave a short beside the one that it cleared,
+# so the step repeats while shorts remain, three passes at most.
 proc short_boxes {report} {
   set channel [open $report]
   set text [read $channel]
@@ -39,52 +40,54 @@ proc inst_places {} {
 }
 
 proc clear_shorts {report} {
-  set block [ord::get_db_block]
-  set boxes [short_boxes $report]
-  if {$boxes eq ""} {
-    return
-  }
-  set reach [ord::microns_to_dbu 1.0]
-  set padded {}
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set block [ord::get_db_block]
+    set boxes [short_boxes $report]
+    if {$boxes eq ""} {
+      return
     }
-    set box [$inst getBBox]
-    foreach marker $boxes {
-      lassign [lmap value $marker {ord::microns_to_dbu $value}] x1 y1 x2 y2
-      if {[$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach &&
-          [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
-        lappend padded $inst
-        break
+    set reach [ord::microns_to_dbu 1.0]
+    set padded {}
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
       }
-    }
-  }
-  set places_before [inst_places]
-  set_placement_padding -instances $padded -left 2 -right 2
-  global_route -start_incremental
-  detailed_placement
-  set_placement_padding -instances $padded -left 0 -right 0
-  set touched {}
-  dict for {name place} [inst_places] {
-    if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place} {
-      foreach iterm [[$block findInst $name] getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          lappend touched [[$iterm getNet] getName]
+      set box [$inst getBBox]
+      foreach marker $boxes {
+        lassign [lmap value $marker {ord::microns_to_dbu $value}] x1 y1 x2 y2
+        if {[$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach &&
+            [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
+          lappend padded $inst
+          break
         }
       }
     }
-  }
-  set touched [lsort -unique $touched]
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set places_before [inst_places]
+    set_placement_padding -instances $padded -left 2 -right 2
+    global_route -start_incremental
+    detailed_placement
+    set_placement_padding -instances $padded -left 0 -right 0
+    set touched {}
+    dict for {name place} [inst_places] {
+      if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place} {
+        foreach iterm [[$block findInst $name] getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend touched [[$iterm getNet] getName]
+          }
+        }
+      }
     }
+    set touched [lsort -unique $touched]
+    foreach name $touched {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    puts "shorts: [llength $boxes], [llength $padded] cells padded, [llength $touched] nets routed again"
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   }
-  global_route -end_incremental
-  puts "shorts: [llength $boxes], [llength $padded] cells padded, [llength $touched] nets routed again"
-  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
 
 clear_shorts $top_dir/route_drc.rpt
