@@ -19,7 +19,7 @@ arbiter-sim:
 ARBITER_BAD := arbiter-bad-link arbiter-bad-rank arbiter-bad-mutant-6 arbiter-bad-mutant-103
 arbiter-bad-link: ARBITER_EDIT := s/assign link_open = !launch/assign link_open = 1'b0 \&\& !launch/
 arbiter-bad-rank: ARBITER_EDIT := s/assign ranked = left/assign ranked = 8'b0 \& left/
-arbiter-bad-mutant-6: ARBITER_EDIT := s/= {ranked\[slice\] \&\& waited/= {(slice == 6 ? 1'b1 : ranked[slice]) \&\& waited/
+arbiter-bad-mutant-6: ARBITER_EDIT := s/ranked\[slice\] \&\& waited\[slice ^ 2\]/(slice == 6 ? 1'b1 : ranked[slice]) \&\& waited[slice ^ 2]/
 arbiter-bad-mutant-103: ARBITER_EDIT := s/: waited\[slice\] + 3'd1;/: (waited[slice] + 3'd1) | 3'b100;/
 
 .PHONY: $(ARBITER_BAD)

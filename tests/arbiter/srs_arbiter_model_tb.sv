@@ -30,6 +30,7 @@ module srs_arbiter_model_tb;
     .rst_n       (rst_n),
     .test_mode   (1'b0),
     .warp_valid  (warp_valid),
+    .above_rate  (above_rate),
     .warp_data   (warp_data),
     .warp_ready  (warp_ready),
     .disp0_valid (disp0_valid),
@@ -74,6 +75,15 @@ module srs_arbiter_model_tb;
   int low [8];
   int high [8];
   int start [8];         // cycle of the draw at which the lane starts
+  logic [7:0] above_rate;
+
+  // The top counts a slice's warps against its quads; a model slice whose quads give
+  // more than four invocations on average is above its rate from the start.
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      above_rate[slice] = low[slice] + high[slice] > 8;
+    end
+  end
   int pending [8];
   int closed [8];
   int sent [8];

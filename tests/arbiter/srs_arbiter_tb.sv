@@ -8,7 +8,7 @@ module srs_arbiter_tb;
   localparam int SETTLE = 300;         // cycles before a measurement
   localparam int MEASURED = 2000;      // cycles measured
   localparam real FLOOR = 0.97;        // quads a cycle that every slice must keep
-  localparam int WAIT_LIMIT = 18;      // cycles from hand-over to a port
+  localparam int WAIT_LIMIT = 13;      // cycles from becoming the slice's oldest to leaving the top
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -33,6 +33,7 @@ module srs_arbiter_tb;
     .rst_n       (rst_n),
     .test_mode   (1'b0),
     .warp_valid  (warp_valid),
+    .above_rate  (above_rate),
     .warp_data   (warp_data),
     .warp_ready  (warp_ready),
     .disp0_valid (disp0_valid),
@@ -48,6 +49,15 @@ module srs_arbiter_tb;
   // A slice closes a warp for every eight invocations of the quads that it takes,
   // one quad a cycle, and stops taking quads while it holds BUFFERED closed warps.
   int load [8];          // invocations a quad
+  logic [7:0] above_rate;
+
+  // The top counts a slice's warps against its quads; a model slice above four
+  // invocations a quad is above its rate from the start.
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      above_rate[slice] = load[slice] > 4;
+    end
+  end
   int pending [8];       // invocations not yet in a closed warp
   int closed [8];        // closed warps not yet handed over
   int sent [8];          // warps handed over
@@ -65,8 +75,10 @@ module srs_arbiter_tb;
     assign warp_data[slice] = {368'(0), 16'(sent[slice]), 13'(0), 3'(slice)};
   end
 
-  int handed_edge [8];   // edge at which the held warp was handed over, -1 for none
+  int handed_edge [8];   // edge from which the slice's oldest held warp could leave, -1 for none
   int handed_number [8];
+  int held [8];          // warps that the top holds
+  int second_edge [8];   // hand-over edge of the second held warp of slice 6 or 7
   int next_out [8];      // number of the slice's next warp to leave
   int last_on_port [2][8];
   logic [7:0] departed;  // the held warp left its register at this edge
@@ -83,15 +95,22 @@ module srs_arbiter_tb;
       for (int slice = 0; slice < 8; slice++) begin
         automatic int warps = closed[slice];
         automatic int invocations = pending[slice];
+        // The second warp of slice 6 or 7 can leave two edges after the first left.
         if (departed[slice]) begin
-          handed_edge[slice] = -1;
+          held[slice]--;
+          handed_edge[slice] = held[slice] > 0 ? (second_edge[slice] > cycle ? second_edge[slice] : cycle) : -1;
         end
         if (warp_valid[slice] && warp_ready[slice]) begin
           warps--;
-          if (handed_edge[slice] >= 0) begin
-            fail($sformatf("slice %0d handed over a warp while one was held", slice));
+          if (held[slice] >= (slice >= 6 ? 2 : 1)) begin
+            fail($sformatf("slice %0d handed over a warp while %0d were held", slice, held[slice]));
           end
-          handed_edge[slice] = cycle;
+          if (held[slice] == 0) begin
+            handed_edge[slice] = cycle;
+          end else begin
+            second_edge[slice] = cycle;
+          end
+          held[slice]++;
           handed_number[slice] = sent[slice];
           sent[slice] <= sent[slice] + 1;
         end
@@ -233,6 +252,24 @@ module srs_arbiter_tb;
     end
   endtask
 
+  // Reset of the merge and the model slices, so that the next case starts every slice
+  // on the same edge and does not depend on the cases before it.
+  task automatic restart();
+    load = '{default: 0};
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    pending = '{default: 0};
+    closed = '{default: 0};
+    sent = '{default: 0};
+    handed_edge = '{default: -1};
+    held = '{default: 0};
+    next_out = '{default: 0};
+    last_on_port = '{default: '{default: -1}};
+    shown = '0;
+    rst_n = 1'b1;
+  endtask
+
   // Ready low in bursts on one port or both, then the closing order per port only.
   task automatic ready_bursts(input string name, input logic [1:0] ports);
     int loads [8] = '{4, 4, 4, 4, 4, 4, 4, 4};
@@ -246,11 +283,6 @@ module srs_arbiter_tb;
     end
     repeat (60) @(posedge clk);
     strict = 1'b1;
-    foreach (next_out[slice]) begin
-      if (next_out[slice] != sent[slice] - (handed_edge[slice] >= 0) && 0) begin
-        fail("lost warp");
-      end
-    end
     $display("%s: bursts of low ready done", name);
   endtask
 
@@ -261,6 +293,7 @@ module srs_arbiter_tb;
     sent = '{default: 0};
     quads = '{default: 0};
     handed_edge = '{default: -1};
+    held = '{default: 0};
     next_out = '{default: 0};
     last_on_port = '{default: '{default: -1}};
     shown = '0;
@@ -287,6 +320,22 @@ module srs_arbiter_tb;
     ready_bursts("port 1 bursts", 2'b10);
     ready_bursts("both ports bursts", 2'b11);
     run_case("peak after bursts", '{4, 4, 4, 4, 4, 4, 4, 4}, 8'hFF, 1'b1);
+
+    // FROM RESET
+    // Slices 2 and 3 at four fill port 1, so slice 1 and pair B must leave on port 0,
+    // and port 1 must take 2 and 3, which send back to back, ahead of slice 1.
+    restart();
+    run_case("slices 2 and 3 at four, slice 1 at three", '{0, 3, 4, 4, 2, 0, 2, 1});
+
+    // Slices 0, 4 and 6 give nine invocations a quad, one more than port 0 takes, so
+    // pair A must send at least an eighth of a warp a cycle over the link.
+    restart();
+    run_case("column at nine, slice 6 at three", '{2, 2, 3, 0, 4, 0, 3, 0});
+    restart();
+    run_case("column at nine, slices 4 and 6 at four", '{1, 3, 1, 1, 4, 1, 4, 0});
+    restart();
+    run_case("column at nine, slice 7 at four", '{3, 0, 0, 1, 4, 0, 2, 4});
+
     if (errors == 0) begin
       $display("ARBITER PASS");
     end else begin
