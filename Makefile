@@ -15,6 +15,7 @@ include tests/clamp/clamp.mk
 include tests/reset_x/reset_x.mk
 include tests/latency/latency.mk
 include tests/arbiter/arbiter.mk
+include tests/harness/harness.mk
 include tests/pins/pins.mk
 
 SIGNOFF ?= signoff

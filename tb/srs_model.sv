@@ -92,6 +92,11 @@ package srs_model;
     return port == 1 && !slice_direct(slice)[1];
   endfunction
 
+  // Warps of the slice that the top holds at most.
+  function automatic int slice_held(int slice);
+    return slice >= 6 ? 2 : 1;
+  endfunction
+
   // The slice that shares one way out with this one, -1 for none.
   function automatic int slice_partner(int slice);
     case (slice)
@@ -109,7 +114,8 @@ package srs_model;
   localparam int LATENCY_LINK   = 17;
   localparam int HANDOVER_EARLY = 3;    // handover edge to the first cycle on a port
   localparam int LINK_EXTRA     = 2;
-  localparam int SEND_WITHIN    = 16;   // handover to the port while both ports are ready, link aside
+  localparam int SEND_WITHIN    = 13;   // to the port from the edge at which the warp became its slice's oldest
+  localparam int WARP_WITHIN    = 26;   // handover to the port
   localparam int SHARE_CYCLES   = SEND_WITHIN + 4;   // a slice sends a warp in every span this long, oversubscribed
 
   // INVOCATIONS

@@ -206,8 +206,9 @@ module srs_tb;
 
   task automatic finish_run(bit complete);
     if (scoreboard.pins_on)
-      $display("dispatch pins: %0d handovers, worst wait %0d cycles with both ports ready, limit %0d (%0d on the link)",
-               scoreboard.handovers, scoreboard.run_worst_wait, SEND_WITHIN, SEND_WITHIN + LINK_EXTRA);
+      $display("dispatch pins: %0d handovers, %0d make-ups, worst wait %0d cycles from a handover, limit %0d, and %0d as the slice's oldest, limit %0d (%0d on the link), both ports ready",
+               scoreboard.handovers, scoreboard.make_ups, scoreboard.run_worst_wait, WARP_WITHIN,
+               scoreboard.run_worst_oldest_wait, SEND_WITHIN, scoreboard.run_worst_link_wait);
     else
       $display("dispatch pins: not watched");
     $display("dispatch stalls: longest %0d cycles with both ports ready, limit %0d", scoreboard.run_longest_stall,
@@ -362,9 +363,10 @@ module srs_tb;
         fail($sformatf("%s: slice %0d accepts %0.3f quads a cycle, expected at least %0.2f", where, i, rate[i], floor));
   endtask
 
-  // A warp handed over is on a port within SEND_WITHIN cycles while both ports are ready, and
-  // the top takes the slice's next warp as it leaves, so a slice that holds warps sends one in
-  // every SHARE_CYCLES.
+  // While both ports are ready, the oldest warp of a slice is on a port at most SEND_WITHIN
+  // cycles after the slice's previous warp left the top, and that warp was taken a cycle after
+  // it left at the earliest. SHARE_CYCLES allows four cycles more for a slice whose next warp
+  // is not yet in the top when the previous one leaves.
   localparam int WAIT_LIMIT = SHARE_CYCLES;
 
   task automatic check_shares(int slice_before [LANES], int port_before [2], string where);
@@ -495,13 +497,20 @@ module srs_tb;
 
   // WATCHDOG
 
-  // The dispatch run holds many cases and takes longer.
+  // The dispatch run holds many cases and takes longer, and a run of load draws about a
+  // microsecond a draw.
   initial begin
     string name;
     real   limit_us;
+    int    draws;
     limit_us = 20.0;
     if ($value$plusargs("test=%s", name) && name == "dispatch")
       limit_us = 60.0;
+    if (name == "draws") begin
+      if (!$value$plusargs("draws=%d", draws))
+        draws = 10;
+      limit_us = 20.0 + draws;
+    end
     #(limit_us * 1000);
     $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test, limit_us);
     finish_run(1'b0);
@@ -1145,6 +1154,126 @@ module srs_tb;
     drain("resets on the link");
   endtask
 
+  // MAKE-UP LOADS
+
+  // Slice 4 at four leaves on port 0 or on the link, which opens only while port 1 has
+  // nothing of its own. The light lanes on port 1 close the link now and then and slice 0
+  // takes port 0, so slice 4 is held back and earns make-ups. A make-up right after its
+  // warp on the link would be on port 0 a cycle before that warp is on port 1, which the
+  // cross-port order check fails, and on the pins it leaves the top too early. The count of
+  // launches followed within two cycles by the slice's next warp shows that the load still
+  // sets up that case.
+  task automatic test_make_up_loads();
+    int  count [LANES];
+    int  start [LANES];
+    int  low [LANES];
+    int  high [LANES];
+    int  launches;
+    int  followed;
+    int  overtaken;
+    int  made;
+    real rate [LANES];
+    real lowest;
+
+    low  = '{2, 0, 0, 0, 4, 0, 0, 0};
+    high = '{4, 1, 1, 1, 4, 1, 2, 1};
+    for (int i = 0; i < LANES; i++)
+      lane(i, low[i], high[i]);
+    traffic(1'b1);
+    load_line("slice4_behind_on_link");
+    cycles(150);
+    launches  = scoreboard.link_launches;
+    followed  = scoreboard.link_followed;
+    overtaken = scoreboard.link_overtaken;
+    made      = scoreboard.make_ups;
+    measure_case("slice4_behind_on_link", 8'hFF, 400, rate, lowest);
+    launches  = scoreboard.link_launches - launches;
+    followed  = scoreboard.link_followed - followed;
+    overtaken = scoreboard.link_overtaken - overtaken;
+    $display("case slice4_behind_on_link: %0d warps of slices 4 and 6 off the link, %0d followed within two cycles by the slice's next warp, %0d of them within one, make-ups %s",
+             launches, followed + overtaken, overtaken,
+             scoreboard.pins_on ? $sformatf("%0d", scoreboard.make_ups - made) : "not watched");
+    $display("FIGURE slice4_behind_on_link_followed %0d", followed + overtaken);
+    if (followed + overtaken == 0)
+      fail("slice4_behind_on_link: no warp of slices 4 and 6 on the link was followed by the slice's next warp within two cycles");
+
+    // Slice 2 at four shares port 1 with slice 3 and with slices 5 and 7, which also reach
+    // port 0, so the others hold it back for a cycle now and then. Slice 3 at four for four
+    // cycles adds a hold early in the window. Every slice stays within four invocations a
+    // quad and 16 in all. A held slice at four catches up only by a make-up, so slice 2 must
+    // take every quad of the window. The second entry of its capture register absorbs the
+    // holds of this window, and a choice without make-ups passes it.
+    restart();
+    count = '{1, 1, 4, 2, 1, 2, 1, 2};
+    for (int i = 0; i < LANES; i++)
+      lane(i, count[i], count[i]);
+    traffic(1'b1);
+    $display("case slice2_held_back: invocations a quad%s, slice 3 at four for four cycles", count_text(count));
+    cycles(150);
+    made = scoreboard.make_ups;
+    fork
+      measure_case("slice2_held_back", 8'hFF, 400, rate, lowest);
+      begin
+        cycles(20);
+        lane(3, 4, 4);
+        cycles(4);
+        lane(3, count[3], count[3]);
+      end
+    join
+    $display("case slice2_held_back: make-ups %s",
+             scoreboard.pins_on ? $sformatf("%0d", scoreboard.make_ups - made) : "not watched");
+    $display("FIGURE slice2_held_back_accept_rate_slice2 %0.3f", rate[2]);
+    if (rate[2] < 1.0)
+      fail($sformatf("slice2_held_back: slice 2 accepts %0.3f quads a cycle at four invocations, expected 1.000", rate[2]));
+
+    // Loads inside the requirement whose lanes start in different cycles, so that the slices
+    // settle in other phases than from a common start. The first keeps slices 0 and 5 at
+    // four with late starts. In the second, slice 6 loses a quad in eight where the choice
+    // makes no make-ups, and slice 2 loses about one in six where the wait count of slice 1
+    // passes four after one cycle. The third puts slices 0 and 1 at two beside the column and
+    // slice 2 at four. In the last, slice 4 at four loses a quad in four where slice 6 at two
+    // leads the pair unless slice 4 has waited two cycles.
+    restart();
+    count = '{4, 3, 1, 0, 1, 4, 1, 0};
+    start = '{17, 30, 19, 0, 27, 9, 35, 0};
+    staggered_case("slices_0_and_5_at_four_staggered", count, start, 8'hFF, rate);
+    restart();
+    count = '{4, 2, 4, 0, 2, 0, 4, 0};
+    start = '{6, 4, 4, 7, 6, 1, 4, 7};
+    staggered_case("column_with_slice1_at_two_staggered", count, start, 8'hFF, rate);
+    restart();
+    count = '{2, 2, 4, 0, 4, 0, 4, 0};
+    start = '{6, 1, 5, 0, 5, 6, 2, 3};
+    staggered_case("slices_0_and_1_at_two_staggered", count, start, 8'hFF, rate);
+
+    // The lanes stop before this reset, so that the start cycles alone set the phases.
+    traffic(1'b0);
+    restart();
+    count = '{1, 1, 1, 1, 4, 4, 2, 2};
+    start = '{3, 2, 2, 7, 5, 1, 5, 0};
+    staggered_case("heavy_4_and_5_staggered", count, start, 8'hFF, rate);
+    drain("make-up loads");
+  endtask
+
+  // Steady window of a load whose lanes start in the given cycles after a restart. The
+  // window opens 150 cycles after the first start.
+  task automatic staggered_case(string name, int count [LANES], int start [LANES], bit [7:0] required,
+                                output real rate [LANES]);
+    real lowest;
+    traffic(1'b0);
+    for (int i = 0; i < LANES; i++)
+      lane(i, count[i], count[i]);
+    $display("case %s: invocations a quad%s, lanes start in cycles%s", name, count_text(count), count_text(start));
+    for (int c = 0; c < 150; c++) begin
+      for (int i = 0; i < LANES; i++)
+        if (start[i] == c)
+          tiles.budget[i] = 1 << 30;
+      cycles(1);
+    end
+    measure_case(name, required, 400, rate, lowest);
+    $display("FIGURE %s_min_accept_rate %0.3f", name, lowest);
+  endtask
+
   // The dispatch tests in one run, each from rst_n alone so that its lanes start their tiles
   // together. A drain leaves a WARP_TIMEOUT behind, which would close partial warps in the
   // next test's light lanes, so the word is cleared.
@@ -1171,6 +1300,8 @@ module srs_tb;
     test_link_power();
     restart();
     test_link_resets();
+    restart();
+    test_make_up_loads();
     $display("dispatch: %0d handovers watched, %0d warps ahead of an earlier warp of their slice", scoreboard.handovers,
              scoreboard.overtakes);
   endtask
@@ -1765,6 +1896,190 @@ module srs_tb;
     drain("random");
   endtask
 
+  // LOAD DRAWS
+
+  localparam int DRAW_SETTLE = 150;
+  localparam int DRAW_WINDOW = 400;
+  localparam int NAMED_LOADS = 12;
+  localparam int OVERSUBSCRIBED_LOADS = 5;
+
+  // The named steady loads of the requirement and choice tests in turn. Slice 0 at six is
+  // judged on the other slices, and its window opens 40 cycles after a common start, as in
+  // its test, before the order rule holds the other lanes to lane 0's tiles.
+  task automatic named_load(int index, output string name, output int low [LANES], output int high [LANES],
+                            output bit [7:0] judged, output int settle);
+    string names [NAMED_LOADS] = '{"column_and_slice2", "slices_2_3_5_7", "slices_0_1_5_7", "column_4_3_1_with_2_3",
+                                   "heavy_4_and_5", "heavy_6_and_7", "slice0_at_six", "slices_3_and_4_at_four",
+                                   "heavy_7_alone", "slice1_at_four", "column_with_slice1_at_two",
+                                   "lanes_0_and_1_at_four"};
+    int counts [NAMED_LOADS][LANES] = '{
+      '{4, 0, 4, 0, 4, 0, 4, 0},
+      '{0, 0, 4, 4, 0, 4, 0, 4},
+      '{4, 4, 0, 0, 0, 4, 0, 4},
+      '{4, 0, 4, 4, 3, 0, 1, 0},
+      '{1, 1, 1, 1, 4, 4, 2, 2},
+      '{1, 1, 1, 1, 2, 2, 4, 4},
+      '{6, 0, 0, 0, 4, 0, 4, 0},
+      '{2, 0, 2, 4, 4, 2, 1, 0},
+      '{2, 2, 1, 1, 0, 2, 2, 4},
+      '{1, 4, 1, 2, 2, 1, 2, 2},
+      '{4, 2, 4, 0, 2, 0, 4, 0},
+      '{4, 4, 1, 1, 1, 1, 1, 1}
+    };
+    name   = names[index % NAMED_LOADS];
+    low    = counts[index % NAMED_LOADS];
+    high   = counts[index % NAMED_LOADS];
+    judged = 8'hFF;
+    settle = DRAW_SETTLE;
+    if (name == "slices_3_and_4_at_four")
+      high[5] = 3;
+    if (name == "slice0_at_six") begin
+      judged = 8'hFE;
+      settle = 40;
+    end
+  endtask
+
+  // The oversubscribed loads of the bench in turn. The second and the last are the same load,
+  // once in the oversubscribed test and once in the choice's.
+  task automatic oversubscribed_load(int index, output string name, output int low [LANES], output int high [LANES]);
+    string names [OVERSUBSCRIBED_LOADS] = '{"every_lane_at_four", "lanes_0_2_3_4_at_four", "oversubscribed_east",
+                                            "oversubscribed_column", "choice_lanes_0_2_3_4_at_four"};
+    int counts [OVERSUBSCRIBED_LOADS][LANES] = '{
+      '{4, 4, 4, 4, 4, 4, 4, 4},
+      '{4, 1, 4, 4, 4, 1, 1, 1},
+      '{2, 4, 4, 4, 2, 4, 2, 4},
+      '{4, 3, 2, 2, 4, 3, 4, 3},
+      '{4, 1, 4, 4, 4, 1, 1, 1}
+    };
+    name = names[index % OVERSUBSCRIBED_LOADS];
+    low  = counts[index % OVERSUBSCRIBED_LOADS];
+    high = counts[index % OVERSUBSCRIBED_LOADS];
+  endtask
+
+  // Draws +first to +first + +draws - 1 of one kind of load, both ports always ready. Each
+  // draw starts from rst_n alone with its own streams for the load and the lanes' quads, so
+  // that its figures do not depend on the draws run before it. The lanes then start in a
+  // drawn cycle of the first eight, so that the slices do not settle in one phase, or all in
+  // the first with +together. Misses are printed, not failed.
+  task automatic test_draws();
+    string    kind;
+    string    name;
+    string    missed;
+    int       kind_number;
+    int       first;
+    int       count;
+    int       low [LANES];
+    int       high [LANES];
+    int       start [LANES];
+    int       settle;
+    int       waited;
+    int       busy [2];
+    int       slice_before [LANES];
+    int       errors_before;
+    int       longest;
+    int       stall;
+    int       fewest;
+    int       worst;
+    bit [7:0] judged;
+    real      total;
+    real      column;
+    real      per_cycle;
+    real      rate [LANES];
+    real      lowest;
+
+    if (!$value$plusargs("kind=%s", kind))
+      kind = "every_cycle";
+    if (!$value$plusargs("first=%d", first))
+      first = 0;
+    if (!$value$plusargs("draws=%d", count))
+      count = 10;
+    case (kind)
+      "every_cycle":    kind_number = 1;
+      "on_average":     kind_number = 2;
+      "column":         kind_number = 3;
+      "full_load":      kind_number = 4;
+      "named":          kind_number = 5;
+      "oversubscribed": kind_number = 6;
+      default: begin
+        fail($sformatf("unknown kind of draw %s", kind));
+        return;
+      end
+    endcase
+
+    for (int index = first; index < first + count; index++) begin
+      errors_before = total_errors();
+      traffic(1'b0);
+      hold_rst_n(4, 16);
+      cycles(30);
+      power.settle(waited);
+      wait_credits(100);
+      check_credits($sformatf("draw %0d", index));
+
+      // load
+      load_state = stream_start(seed, STREAM_LOADS, kind_number, index);
+      name       = "drawn";
+      judged     = 8'hFF;
+      settle     = DRAW_SETTLE;
+      case (kind_number)
+        1: draw_loads(1'b0, 1'b1, low, high, total, column);
+        2: draw_loads(1'b0, 1'b0, low, high, total, column);
+        3: draw_loads(1'b1, 1'b0, low, high, total, column);
+        4: draw_full_load(index % 2 == 0, low, high, total);
+        5: named_load(index, name, low, high, judged, settle);
+        default: oversubscribed_load(index, name, low, high);
+      endcase
+      for (int i = 0; i < LANES; i++) begin
+        lane(i, low[i], high[i]);
+        tiles.seed_load(i, kind_number * 1000000 + index);
+        start[i] = draw_range(load_state, 7);
+        if ($test$plusargs("together"))
+          start[i] = 0;
+      end
+
+      // staggered start and settle
+      for (int c = 0; c < settle; c++) begin
+        for (int i = 0; i < LANES; i++)
+          if (start[i] == c)
+            tiles.budget[i] = 1 << 30;
+        cycles(1);
+      end
+
+      // window
+      busy         = scoreboard.port_busy;
+      slice_before = scoreboard.slice_warps;
+      scoreboard.worst_wait = 0;
+      measure(DRAW_WINDOW, per_cycle, rate);
+      for (int p = 0; p < 2; p++)
+        busy[p] = scoreboard.port_busy[p] - busy[p];
+      lowest = 1.0;
+      stall  = 0;
+      fewest = DRAW_WINDOW;
+      missed = "";
+      for (int i = 0; i < LANES; i++) begin
+        if (judged[i] && rate[i] < lowest)
+          lowest = rate[i];
+        if (judged[i] && rate[i] < 0.97)
+          missed = {missed, $sformatf(" %0d", i)};
+        if (high[i] > 0) begin
+          longest = scoreboard.longest_wait(i, slice_before[i]);
+          if (longest > stall)
+            stall = longest;
+          if (scoreboard.slice_warps[i] - slice_before[i] < fewest)
+            fewest = scoreboard.slice_warps[i] - slice_before[i];
+        end
+      end
+      worst = scoreboard.pins_on ? scoreboard.worst_wait : -1;
+      $display("DRAW %s %0d %s lanes%s start%s rates%s lowest %0.4f idle %0d %0d worst_wait %0d stall %0d fewest %0d errors %0d",
+               kind, index, name, load_text(low, high), count_text(start), rate_text(rate), lowest,
+               DRAW_WINDOW - busy[0], DRAW_WINDOW - busy[1], worst, stall, fewest, total_errors() - errors_before);
+      if (missed != "")
+        $display("MISS %s %0d %s lanes%s rates%s slices%s", kind, index, name, load_text(low, high), rate_text(rate),
+                 missed);
+    end
+    traffic(1'b0);
+    $display("DRAWS END %s first %0d draws %0d seed %0d", kind, first, count, seed);
+  endtask
+
   // MAIN
 
   initial begin
@@ -1814,6 +2129,8 @@ module srs_tb;
       "random_load":    test_random_load();
       "oversubscribed": test_oversubscribed();
       "dispatch":       test_dispatch();
+      "make_up":        test_make_up_loads();
+      "draws":          test_draws();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run(1'b1);

@@ -147,15 +147,22 @@ module srs_tb_scoreboard
     int           shown;             // first cycle on a port, -1 before
     int           port;
     bit           reported;
+    bit           paired;            // judged against the slice's previous warp
   } handed_t;
 
   handed_t handed [$];
-  int      last_handover [LANES];
   bit [1:0] valid_log [$];           // by cycle, {disp1_valid, disp0_valid}
   int      handovers;
   int      overtakes;                // warps that left ahead of an earlier warp of their slice
+  int      make_ups;                 // warps that left the top at the edge after the slice's previous one
+  int      link_launches;            // warps of slices 4 and 6 taken from the link, both ports ready
+  int      link_followed;            // ... with the slice's next warp on port 0 by the same cycle
+  int      link_overtaken;           // ... with the slice's next warp on port 0 a cycle earlier
   int      worst_wait;               // handover to the port, since the bench last cleared it
   int      run_worst_wait;           // the same over the whole run
+  int      worst_oldest_wait;        // from the edge at which the warp became its slice's oldest
+  int      run_worst_oldest_wait;
+  int      run_worst_link_wait;      // the same for warps on the link
   bit      pins_on;                  // every slice's warp pins watched
   bit      pins_required;
   bit      pins_missing;
@@ -233,8 +240,15 @@ module srs_tb_scoreboard
     nonempty_edge = -100;
     handovers     = 0;
     overtakes     = 0;
+    make_ups      = 0;
+    link_launches  = 0;
+    link_followed  = 0;
+    link_overtaken = 0;
     worst_wait     = 0;
     run_worst_wait = 0;
+    worst_oldest_wait     = 0;
+    run_worst_oldest_wait = 0;
+    run_worst_link_wait   = 0;
     pins_on        = 1'b0;
     pins_required  = $test$plusargs("pins");
     pins_missing   = 1'b0;
@@ -243,8 +257,6 @@ module srs_tb_scoreboard
       stall_run[i]      = 0;
       stall_reported[i] = 1'b0;
     end
-    for (int i = 0; i < LANES; i++)
-      last_handover[i] = -10;
     for (int i = 0; i < LANES; i++)
       lane_credits[i] = 0;
     for (int p = 0; p < 2; p++) begin
@@ -761,6 +773,16 @@ module srs_tb_scoreboard
       if (link_cycle == cycle - 1 && ready_high(1, cycle - 6, cycle))
         fail($sformatf("port 1 took warps of slices 4 and 6 in cycles %0d and %0d while ready", cycle - 1, cycle));
       link_cycle = cycle;
+
+      // With both ports ready, the slice's next warp leaves two edges after the launch at the
+      // earliest and is on port 0 in this cycle. Port 0 is taken first in a cycle.
+      if (both_ready(cycle - 6, cycle)) begin
+        link_launches++;
+        if (take_log[slice].size() >= 2 && take_log[slice][take_log[slice].size() - 2] == cycle)
+          link_followed++;
+        else if (take_log[slice].size() >= 2 && take_log[slice][take_log[slice].size() - 2] == cycle - 1)
+          link_overtaken++;
+      end
     end
     warp.request    = req_sample;
 
@@ -934,82 +956,294 @@ module srs_tb_scoreboard
 
   // HANDOVERS
 
-  // A warp of the pair partner left its held place at the edge before cycle at, for the
-  // other port (on it in cycle at) or for the link (on port 1 two cycles later).
-  function automatic bit partner_left(int slice, int port, int at);
+  // True when the port held a warp under low ready in every cycle from first to last.
+  function automatic bit stalled(int port, int first, int last);
+    if (first < 1)
+      first = 1;
+    for (int c = first; c <= last && c < ready_log.size(); c++)
+      if (!valid_log[c][port] || ready_log[c][port])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Edges between which a warp seen on a port left the top. A direct warp went into the
+  // port's register at the edge before its first cycle there, or earlier into the skid
+  // register while the port stalled. A warp on the link reaches port 1 two cycles later,
+  // unless port 1 stalled meanwhile, and then its launch is only known to follow its
+  // handover.
+  function automatic void departure(handed_t warp, output int earliest, output int latest);
+    if (on_link(warp.slice, warp.port)) begin
+      latest   = warp.shown - 1 - LINK_EXTRA;
+      earliest = ready_high(1, latest, warp.shown - 1) ? latest : warp.at + 1;
+    end else begin
+      latest   = warp.shown - 1;
+      earliest = latest;
+      while (earliest - 1 > warp.at && stalled(warp.port, earliest - 1, earliest - 1))
+        earliest--;
+    end
+    if (earliest > latest)
+      earliest = latest;
+  endfunction
+
+  function automatic int previous_handed(int k);
+    for (int j = k - 1; j >= 0; j--)
+      if (handed[j].slice == handed[k].slice)
+        return j;
+    return -1;
+  endfunction
+
+  function automatic int next_handed(int k);
+    for (int j = k + 1; j < handed.size(); j++)
+      if (handed[j].slice == handed[k].slice)
+        return j;
+    return -1;
+  endfunction
+
+  // A warp of the slice or of its partner left the top at edge at - 1 for the other port
+  // (on it in cycle at) or for the link.
+  function automatic bit left_other_way(int slice, int port, int at);
     int partner;
+    int earliest;
+    int latest;
     partner = slice_partner(slice);
-    if (partner < 0)
-      return 1'b0;
     foreach (handed[k])
-      if (handed[k].slice == partner && handed[k].shown >= 0) begin
-        if (on_link(partner, handed[k].port) && handed[k].shown == at + LINK_EXTRA)
-          return 1'b1;
-        if (!on_link(partner, handed[k].port) && handed[k].port == 1 - port && handed[k].shown == at)
+      if ((handed[k].slice == slice || handed[k].slice == partner) && handed[k].shown >= 0 &&
+          (on_link(handed[k].slice, handed[k].port) || handed[k].port != port)) begin
+        departure(handed[k], earliest, latest);
+        if (earliest <= at - 1 && at - 1 <= latest)
           return 1'b1;
       end
     return 1'b0;
   endfunction
 
-  // The warp waits for the port in cycle at: handed over early enough, not on a port and
-  // not on the link.
-  function automatic bit waits_for(handed_t warp, int port, int at);
-    if (!slice_direct(warp.slice)[port] || warp.at > at - HANDOVER_EARLY)
+  // The warp waits for the port in cycle at: the port takes it directly, it was handed over
+  // early enough, it has not left the top, and the slice's previous warp left early enough
+  // for this one to leave as the slice's oldest.
+  function automatic bit waits_for(int k, int port, int at);
+    int previous;
+    int earliest;
+    int latest;
+    if (!slice_direct(handed[k].slice)[port] || handed[k].at > at - HANDOVER_EARLY)
       return 1'b0;
-    if (warp.shown >= 0 && warp.shown <= at)
+    if (handed[k].shown >= 0) begin
+      departure(handed[k], earliest, latest);
+      if (earliest <= at - 1)
+        return 1'b0;
+    end
+    previous = previous_handed(k);
+    if (previous < 0)
+      return 1'b1;
+    if (handed[previous].shown < 0)
       return 1'b0;
-    if (warp.shown >= 0 && on_link(warp.slice, warp.port) && warp.shown <= at + LINK_EXTRA)
-      return 1'b0;
-    return 1'b1;
+    departure(handed[previous], earliest, latest);
+    return latest <= at - HANDOVER_EARLY;
   endfunction
 
-  // Cycles from the handover to the first cycle on a port that the wait bound allows.
-  function automatic int send_limit(int slice, int port);
-    return SEND_WITHIN + (on_link(slice, port) ? LINK_EXTRA : 0);
+  // Edge from which the warp is the oldest of its slice in the top: its handover, or the
+  // departure of the slice's previous warp at the latest. -1 while that warp is not seen.
+  function automatic int oldest_from(int k);
+    int previous;
+    int earliest;
+    int latest;
+    previous = previous_handed(k);
+    if (previous < 0)
+      return handed[k].at;
+    if (handed[previous].shown < 0)
+      return -1;
+    departure(handed[previous], earliest, latest);
+    return latest > handed[k].at ? latest : handed[k].at;
+  endfunction
+
+  // MAKE-UPS
+
+  // A warp on a port one cycle before the usual earliest must be a make-up: the slice's
+  // previous warp went onto a port, not the link, at the edge of its handover. A previous
+  // warp not seen yet can have done so only into the skid register of a port that has
+  // stalled since.
+  function automatic bit made_up(int k);
+    int previous;
+    int earliest;
+    int latest;
+    int at;
+    previous = previous_handed(k);
+    at       = handed[k].at;
+    if (previous < 0)
+      return 1'b0;
+    if (handed[previous].shown >= 0) begin
+      if (on_link(handed[k].slice, handed[previous].port))
+        return 1'b0;
+      departure(handed[previous], earliest, latest);
+      return earliest <= at && at <= latest;
+    end
+    for (int q = 0; q < 2; q++)
+      if (slice_direct(handed[k].slice)[q] && stalled(q, at, cycle - 1))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string made_up_text(int k);
+    int previous;
+    int earliest;
+    int latest;
+    previous = previous_handed(k);
+    if (previous < 0)
+      return ", not a make-up: no earlier warp of the slice is known";
+    if (handed[previous].shown < 0)
+      return $sformatf(", not a make-up: the slice's previous warp, handed over in cycle %0d, is not on a port yet",
+                       handed[previous].at);
+    if (on_link(handed[k].slice, handed[previous].port))
+      return $sformatf(", not a make-up: the slice's previous warp went on the link and is on port 1 in cycle %0d",
+                       handed[previous].shown);
+    departure(handed[previous], earliest, latest);
+    return $sformatf(", not a make-up: the slice's previous warp went onto port %0d at edge %0d, not %0d",
+                     handed[previous].port, latest, handed[k].at);
+  endfunction
+
+  // The warp that the port shows first in cycle at, when it left the top directly at the
+  // edge after its slice's previous warp; -1 for none.
+  function automatic int make_up_on(int port, int at);
+    int previous;
+    int earliest;
+    int latest;
+    foreach (handed[k])
+      if (handed[k].shown == at && handed[k].port == port && !on_link(handed[k].slice, port)) begin
+        previous = previous_handed(k);
+        if (previous < 0 || handed[previous].shown < 0)
+          return -1;
+        departure(handed[previous], earliest, latest);
+        return (earliest == at - 2 && latest == at - 2 && !stalled(port, at - 1, at - 1)) ? k : -1;
+      end
+    return -1;
+  endfunction
+
+  // DEPARTURES
+
+  // The top holds two warps of a slice at most, so the warp handed over two before this one
+  // has left by the edge at which this one is handed over.
+  function automatic void check_held(int older, int newer);
+    int earliest;
+    int latest;
+    departure(handed[older], earliest, latest);
+    if (earliest > handed[newer].at)
+      fail($sformatf("the top held %0d warps of slice %0d after edge %0d: the oldest, handed over in cycle %0d, left at edge %0d at the earliest",
+                     slice_held(handed[newer].slice) + 1, handed[newer].slice, handed[newer].at, handed[older].at, earliest));
+  endfunction
+
+  // Two warps of a slice in a row, both seen on a port. They leave the top in the order of
+  // their handovers, and a warp that follows one on the link leaves two edges after it at
+  // the earliest. A make-up is a warp that left at the edge after the slice's previous one.
+  function automatic void check_departures(int older, int newer);
+    int older_first;
+    int older_last;
+    int newer_first;
+    int newer_last;
+    int slice;
+    slice = handed[newer].slice;
+    handed[newer].paired = 1'b1;
+    departure(handed[older], older_first, older_last);
+    departure(handed[newer], newer_first, newer_last);
+    if (newer_last <= older_first)
+      fail($sformatf("slice %0d: the warp handed over in cycle %0d left the top at edge %0d, before the one handed over in cycle %0d, which left at edge %0d",
+                     slice, handed[newer].at, newer_last, handed[older].at, older_first));
+    else if (on_link(slice, handed[older].port) && newer_last < older_first + 2)
+      fail($sformatf("slice %0d: a warp left the top at edge %0d for port %0d, right after the slice's warp on the link, which left at edge %0d and is on port 1 in cycle %0d",
+                     slice, newer_last, handed[newer].port, older_first, handed[older].shown));
+    if (older_first == older_last && newer_first == newer_last && newer_first == older_last + 1)
+      make_ups++;
+  endfunction
+
+  // WAIT BOUNDS
+
+  function automatic void check_waits(int k, int port);
+    int from;
+    int wait_cycles;
+    int oldest_wait;
+    int slice;
+    slice       = handed[k].slice;
+    wait_cycles = handed[k].shown - handed[k].at;
+    from        = oldest_from(k);
+    oldest_wait = (from >= 0) ? handed[k].shown - from : -1;
+    if (!handed[k].reported && wait_cycles > WARP_WITHIN && both_ready(handed[k].at + 1, handed[k].shown)) begin
+      fail($sformatf("warp of slice %0d on port %0d %0d cycles after its handover in cycle %0d, both ports ready, limit %0d",
+                     slice, port, wait_cycles, handed[k].at, WARP_WITHIN));
+      handed[k].reported = 1'b1;
+    end
+    if (!handed[k].reported && oldest_wait > SEND_WITHIN && both_ready(from + 1, handed[k].shown)) begin
+      fail($sformatf("warp of slice %0d on port %0d %0d cycles after edge %0d, from which it was the slice's oldest (handed over in cycle %0d), both ports ready, limit %0d",
+                     slice, port, oldest_wait, from, handed[k].at, SEND_WITHIN));
+      handed[k].reported = 1'b1;
+    end
+    if (both_ready(handed[k].at + 1, handed[k].shown)) begin
+      if (wait_cycles > worst_wait)
+        worst_wait = wait_cycles;
+      if (wait_cycles > run_worst_wait)
+        run_worst_wait = wait_cycles;
+    end
+    if (from >= 0 && both_ready(from + 1, handed[k].shown)) begin
+      if (oldest_wait > worst_oldest_wait)
+        worst_oldest_wait = oldest_wait;
+      if (oldest_wait > run_worst_oldest_wait)
+        run_worst_oldest_wait = oldest_wait;
+      if (on_link(slice, port) && oldest_wait > run_worst_link_wait)
+        run_worst_link_wait = oldest_wait;
+    end
   endfunction
 
   function automatic void watch_handovers(logic [1:0] valid, logic [1:0] ready, logic [399:0] data [2]);
-    int        found;
+    int        found [2];
     int        slice;
     int        wait_cycles;
     int        earliest;
     int        at;
+    int        older;
+    int        newer;
+    int        made;
+    int        k;
     pin_warp_t warp;
 
     // first cycle of each warp on a port
     for (int p = 0; p < 2; p++) begin
+      found[p] = -1;
       if (!valid[p] || (held_valid[p] && !held_ready[p]))
         continue;
-      found = -1;
-      foreach (handed[k])
-        if (found < 0 && handed[k].shown < 0 && handed[k].data == data[p])
-          found = k;
-      if (found < 0) begin
+      foreach (handed[j])
+        if (found[p] < 0 && handed[j].shown < 0 && handed[j].data == data[p])
+          found[p] = j;
+      if (found[p] < 0) begin
         fail($sformatf("port %0d shows a warp that no slice handed over, first record %s", p, record_text(data[p][49:0])));
         continue;
       end
-      handed[found].shown = cycle;
-      handed[found].port  = p;
-      slice       = handed[found].slice;
-      wait_cycles = cycle - handed[found].at;
+      handed[found[p]].shown = cycle;
+      handed[found[p]].port  = p;
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      k = found[p];
+      if (k < 0)
+        continue;
+      slice       = handed[k].slice;
+      wait_cycles = cycle - handed[k].at;
       earliest    = HANDOVER_EARLY + (on_link(slice, p) ? LINK_EXTRA : 0);
       if (!slice_ports(slice)[p])
         fail($sformatf("warp of slice %0d handed over in cycle %0d on port %0d, which the slice may not use",
-                       slice, handed[found].at, p));
-      if (wait_cycles < earliest)
-        fail($sformatf("warp of slice %0d on port %0d in cycle %0d, %0d cycles after its handover, earliest %0d",
-                       slice, p, cycle, wait_cycles, earliest));
-      if (wait_cycles > send_limit(slice, p) && !handed[found].reported && both_ready(handed[found].at + 1, cycle)) begin
-        fail($sformatf("warp of slice %0d on port %0d %0d cycles after its handover in cycle %0d, both ports ready, limit %0d",
-                       slice, p, wait_cycles, handed[found].at, send_limit(slice, p)));
-        handed[found].reported = 1'b1;
-      end
-      if (both_ready(handed[found].at + 1, cycle)) begin
-        if (wait_cycles > worst_wait)
-          worst_wait = wait_cycles;
-        if (wait_cycles > run_worst_wait)
-          run_worst_wait = wait_cycles;
-      end
+                       slice, handed[k].at, p));
+      if (wait_cycles < earliest && !(wait_cycles == earliest - 1 && made_up(k)))
+        fail($sformatf("warp of slice %0d on port %0d in cycle %0d, %0d cycles after its handover, earliest %0d%s",
+                       slice, p, cycle, wait_cycles, earliest,
+                       (wait_cycles == earliest - 1) ? made_up_text(k) : ""));
+      check_waits(k, p);
+
+      // the slice's neighbours in handover order
+      older = previous_handed(k);
+      if (older >= 0 && handed[older].shown >= 0 && !handed[k].paired)
+        check_departures(older, k);
+      newer = next_handed(k);
+      if (newer >= 0 && handed[newer].shown >= 0 && !handed[newer].paired)
+        check_departures(k, newer);
+      if (newer >= 0 && slice_held(slice) == 2)
+        newer = next_handed(newer);
+      if (newer >= 0)
+        check_held(k, newer);
     end
 
     // new handovers, seen on the slices' pins before this edge
@@ -1018,40 +1252,54 @@ module srs_tb_scoreboard
       slice = warp.slice;
       if (slice < 0 || slice >= LANES)
         slice = record_slice(warp.data[49:0]);
-      if (cycle - last_handover[slice] < 2)
-        fail($sformatf("the top took warps of slice %0d at two edges in a row", slice));
-      last_handover[slice] = cycle;
-      handed.push_back('{warp.data, slice, cycle, -1, -1, 1'b0});
+      handed.push_back('{warp.data, slice, cycle, -1, -1, 1'b0, 1'b0});
       handovers++;
+      older = previous_handed(handed.size() - 1);
+      if (older >= 0 && slice_held(slice) == 2)
+        older = previous_handed(older);
+      if (older >= 0 && handed[older].shown >= 0)
+        check_held(older, handed.size() - 1);
     end
 
-    // Warps not yet on a port. A warp of slices 4 and 6 may still take the link.
-    foreach (handed[k])
-      if (handed[k].shown < 0 && !handed[k].reported && cycle - handed[k].at > send_limit(handed[k].slice, 1) &&
-          both_ready(handed[k].at + 1, cycle)) begin
-        fail($sformatf("warp of slice %0d handed over in cycle %0d not on a port after %0d cycles, both ports ready, limit %0d",
-                       handed[k].slice, handed[k].at, cycle - handed[k].at, send_limit(handed[k].slice, 1)));
-        handed[k].reported = 1'b1;
+    // Warps not yet on a port, judged once they are surely late.
+    foreach (handed[j])
+      if (handed[j].shown < 0 && !handed[j].reported) begin
+        at = oldest_from(j);
+        if (cycle - handed[j].at > WARP_WITHIN && both_ready(handed[j].at + 1, cycle)) begin
+          fail($sformatf("warp of slice %0d handed over in cycle %0d not on a port after %0d cycles, both ports ready, limit %0d",
+                         handed[j].slice, handed[j].at, cycle - handed[j].at, WARP_WITHIN));
+          handed[j].reported = 1'b1;
+        end else if (at >= 0 && cycle - at > SEND_WITHIN && both_ready(at + 1, cycle)) begin
+          fail($sformatf("warp of slice %0d handed over in cycle %0d not on a port %0d cycles after edge %0d, from which it was the slice's oldest, both ports ready, limit %0d",
+                         handed[j].slice, handed[j].at, cycle - at, at, SEND_WITHIN));
+          handed[j].reported = 1'b1;
+        end
       end
 
-    // An idle port is judged two cycles late, once a partner's warp on the link would be seen.
+    // An idle port, and a port that took a make-up, are judged two cycles late, once a warp
+    // on the link would be seen. A make-up takes only a place that no first departure wants.
     at = cycle - LINK_EXTRA;
     if (at > 3 && both_ready(at - 2, cycle))
-      for (int p = 0; p < 2; p++)
-        if (!valid_log[at][p]) begin
-          found = -1;
-          foreach (handed[k])
-            if (found < 0 && waits_for(handed[k], p, at) && !partner_left(handed[k].slice, p, at))
-              found = k;
-          if (found >= 0)
-            fail($sformatf("port %0d idle in cycle %0d while a warp of slice %0d, handed over in cycle %0d, waited (both ports ready)",
-                           p, at, handed[found].slice, handed[found].at));
-        end
+      for (int p = 0; p < 2; p++) begin
+        made = valid_log[at][p] ? make_up_on(p, at) : -1;
+        if (valid_log[at][p] && made < 0)
+          continue;
+        k = -1;
+        foreach (handed[j])
+          if (k < 0 && j != made && waits_for(j, p, at) && !left_other_way(handed[j].slice, p, at))
+            k = j;
+        if (k >= 0 && made < 0)
+          fail($sformatf("port %0d idle in cycle %0d while a warp of slice %0d, handed over in cycle %0d, waited as its slice's oldest (both ports ready)",
+                         p, at, handed[k].slice, handed[k].at));
+        else if (k >= 0)
+          fail($sformatf("port %0d took a make-up of slice %0d in cycle %0d while a warp of slice %0d, handed over in cycle %0d, waited as its slice's oldest (both ports ready)",
+                         p, handed[made].slice, at, handed[k].slice, handed[k].at));
+      end
 
     // kept a while after they show, for warps that a low ready holds on the port
-    for (int k = handed.size() - 1; k >= 0; k--)
-      if ((handed[k].shown >= 0 && cycle - handed[k].shown > 100) || cycle - handed[k].at > 1000)
-        handed.delete(k);
+    for (int j = handed.size() - 1; j >= 0; j--)
+      if ((handed[j].shown >= 0 && cycle - handed[j].shown > 100) || cycle - handed[j].at > 1000)
+        handed.delete(j);
   endfunction
 
   function automatic void watch_stalls(int warps_before [LANES]);
@@ -1108,8 +1356,6 @@ module srs_tb_scoreboard
       nonempty_edge = -100;
       handed.delete();
       pin_handovers.delete();
-      for (int i = 0; i < LANES; i++)
-        last_handover[i] = -10;
       if (judge && (disp0_valid || disp1_valid))
         fail("dispatch valid while rst_n is low");
       last_reset_cycle = cycle;

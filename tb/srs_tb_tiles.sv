@@ -92,6 +92,15 @@ module srs_tb_tiles
       id_pool[lane][k] = 20'(lane * 64 + k);
   endfunction
 
+  // The lane's quads and noise restart from streams numbered by the caller, whatever
+  // loads came before, so that a load gives the same quads in any run.
+  function automatic void seed_load(int lane, int number);
+    quad_state[lane]  = stream_start(seed, STREAM_QUADS, lane, number);
+    noise_state[lane] = stream_start(seed, STREAM_NOISE, lane, number);
+    for (int k = 0; k < 6; k++)
+      id_pool[lane][k] = 20'(lane * 64 + k);
+  endfunction
+
   function automatic int lane_draw(int lane, int high, int low = 0);
     return draw_range(quad_state[lane], high, low);
   endfunction

@@ -12,10 +12,10 @@ PINS_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
   tb/srs_tb_pins.sv
 
 # Runs that fail on a miss listed in signoff/pending are named in the log and not run
-# here, so that the others can gate make signoff: the five dispatch runs, and the random
-# run, in which one warp of slice 1 waits 17 cycles. PINS_MISSES= runs them all.
+# here, so that the others can gate make signoff: the five dispatch runs. PINS_MISSES=
+# runs them all.
 PINS_MISSES := +test=dispatch,+seed=11 +test=dispatch,+seed=23 +test=dispatch,+seed=37 \
-  +test=dispatch,+seed=51 +test=dispatch,+seed=64 +test=random,+seed=7
+  +test=dispatch,+seed=51 +test=dispatch,+seed=64
 PINS_JUDGED := $(filter-out $(PINS_MISSES),$(PINS_RUNS))
 
 .PHONY: bench-pins-sim bench-pins-gates
@@ -44,37 +44,95 @@ bench-pins-gates: $(SCAN_LVT_MODELS)
 	$(call pins_runs,$(PINS_DIR)/gates,$(PINS_NETLISTS) $(PINS_BENCH),sim_gates)
 
 # BAD INPUTS
-# Copies of the arbiter that the top's bench must fail, each in one run for the reason given:
-# the two survivors of the sign-off's mutant draw in the two_inv run, which holds the
-# choice's loads (number 103 is bit 2 of slice 1's wait increment stuck at 1, where the
-# choice's own bad input sets it for every slice); port 0 never taking slice 1, for the idle-port check
-# on the slices' pins; and slice 2 taken only when no other slice of port 1 holds a warp, for
-# the stall check of every run.
-BENCH_BAD := bench-bad-mutant-6 bench-bad-mutant-103 bench-bad-idle bench-bad-stall
-bench-bad-mutant-6: BENCH_EDIT := s/= {ranked\[slice\] \&\& waited/= {(slice == 6 ? 1'b1 : ranked[slice]) \&\& waited/
-bench-bad-mutant-6: BENCH_RUN := +test=two_inv
-bench-bad-mutant-6: BENCH_REASON := heavy_7_alone: slice 7 accepts
+# Copies of the RTL with one file edited (the arbiter unless BENCH_EDITED names another),
+# which the top's bench must fail, each in one run for the reason given:
+# - the two survivors of the sign-off's mutant draw (number 6 makes slice 6 lead its pair,
+#   number 103 sets bit 2 of slice 1's wait increment), in the make-up run, whose staggered
+#   loads hold slice 4, or slice 2, below 0.97 quads a cycle with them;
+# - port 0 never taking slice 1, for the idle-port check on the slices' pins;
+# - slice 2 taken only when no other slice of port 1 holds a warp, for the stall check of
+#   every run;
+# - no make-up at all, which holds slices 0 and 6 to 0.875 in a staggered load;
+# - a make-up right after the slice's warp on the link, which passes that warp (cross-port
+#   order check, without the pins);
+# - the link's mask on the other slice of the pair, so that a make-up follows a warp on the
+#   link (departure check on the pins);
+# - port 1 taking its own slices ahead of the link's warp, which the slice's next warp on
+#   port 0 then passes (cross-port order check);
+# - no head ever counting as aged, for the wait bound of the oldest warp on the pins in the
+#   oversubscribed load of the choice;
+# - a capture register that takes a warp whenever the slice offers one, for the check of
+#   the warps held (one for slices 0 to 5, two for slices 6 and 7);
+# - a capture register whose head is free once its departure is picked, a cycle early, so
+#   that the next warp leaves the edge after its handover (earliest-arrival check);
+# - a capture register of slice 6 or 7 whose head loads the slice's warp even while the
+#   second entry holds one, so that the second entry's warp is lost and the slice's later
+#   warps are left ahead of it (order check at the drain).
+# BENCH_RTL_DIR and BENCH_ARBITER take the RTL and the arbiter from another folder.
+BENCH_RTL_DIR ?= rtl
+BENCH_ARBITER ?= $(BENCH_RTL_DIR)/srs_top_arbiter.sv
+BENCH_EDITED = $(BENCH_ARBITER)
+BENCH_COPY = $(PINS_DIR)/$*/$(notdir $(BENCH_EDITED))
+BENCH_RTL = $(filter-out %/srs_top_arbiter.sv %/$(notdir $(BENCH_EDITED)),$(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(PINS_RTL))) \
+  $(filter-out $(BENCH_EDITED),$(BENCH_ARBITER))
+BENCH_CAPTURE = $(BENCH_RTL_DIR)/srs_top_capture.sv
+
+BENCH_BAD := bench-bad-mutant-6 bench-bad-mutant-103 bench-bad-idle bench-bad-stall \
+  bench-bad-no-makeup bench-bad-makeup-after-link bench-bad-makeup-mask-swapped bench-bad-link-last \
+  bench-bad-never-aged bench-bad-capture-third bench-bad-capture-head-early bench-bad-capture-second-lost
+bench-bad-mutant-6: BENCH_EDIT := s/ranked\[slice\] \&\& waited\[slice ^ 2\]/(slice == 6 ? 1'b1 : ranked[slice]) \&\& waited[slice ^ 2]/
+bench-bad-mutant-6: BENCH_RUN := +test=make_up
+bench-bad-mutant-6: BENCH_REASON := heavy_4_and_5_staggered: slice 4 accepts
 bench-bad-mutant-103: BENCH_EDIT := s/: waited\[slice\] + 3'd1;/: (waited[slice] + 3'd1) | (slice == 1 ? 3'b100 : 3'b000);/
-bench-bad-mutant-103: BENCH_RUN := +test=two_inv
-bench-bad-mutant-103: BENCH_REASON := column_with_slice1_at_two: slice 6 accepts
+bench-bad-mutant-103: BENCH_RUN := +test=make_up
+bench-bad-mutant-103: BENCH_REASON := column_with_slice1_at_two_staggered: slice 2 accepts
 bench-bad-idle: BENCH_EDIT := s/assign valid0 = source_valid \& PORT0_SOURCES;/assign valid0 = source_valid \& PORT0_SOURCES \& ~(6'(1) << S1);/
 bench-bad-idle: BENCH_RUN := +test=light tb/srs_tb_pins.sv +pins
 bench-bad-idle: BENCH_REASON := port 0 idle in cycle [0-9]* while a warp of slice 1
 bench-bad-stall: BENCH_EDIT := s/assign valid1 = claim ? '0 : source_valid \& PORT1_SOURCES;/assign valid1 = claim ? '0 : source_valid \& PORT1_SOURCES \& ~(6'(|(source_valid \& 6'b101100)) << S2);/
 bench-bad-stall: BENCH_RUN := +test=workload
-bench-bad-stall: BENCH_REASON := slice 2 sent no warp for 20 cycles
+bench-bad-stall: BENCH_REASON := slice 2 sent no warp for [0-9]* cycles
+bench-bad-no-makeup: BENCH_EDIT := s/assign makeup = leave \& backlog \& ~linked;/assign makeup = 8'b0;/
+bench-bad-no-makeup: BENCH_RUN := +test=make_up
+bench-bad-no-makeup: BENCH_REASON := column_with_slice1_at_two_staggered: slice [0-7] accepts
+bench-bad-makeup-after-link: BENCH_EDIT := s/assign makeup = leave \& backlog \& ~linked;/assign makeup = leave \& backlog;/
+bench-bad-makeup-after-link: BENCH_RUN := +test=make_up
+bench-bad-makeup-after-link: BENCH_REASON := slice 4: a warp left port 0 in cycle [0-9]* ahead of an earlier warp
+bench-bad-makeup-mask-swapped: BENCH_EDIT := s/launch \&\& turn_6, 1'b0, launch \&\& !turn_6/launch \&\& !turn_6, 1'b0, launch \&\& turn_6/
+bench-bad-makeup-mask-swapped: BENCH_RUN := +test=make_up tb/srs_tb_pins.sv +pins
+bench-bad-makeup-mask-swapped: BENCH_REASON := slice [46]: a warp left the top at edge [0-9]* for port 0, right after the slice.s warp on the link
+bench-bad-link-last: BENCH_EDIT := s/assign claim = link_full \&\& !arrive;/assign claim = link_full \&\& !arrive \&\& (source_valid \& PORT1_SOURCES) == '0;/
+bench-bad-link-last: BENCH_RUN := +test=make_up
+bench-bad-link-last: BENCH_REASON := slice [46]: a warp left port 0 in cycle [0-9]* ahead of an earlier warp
+bench-bad-never-aged: BENCH_EDIT := s/assign aged\[slice\] = waited\[slice\] >= 3'(AGED);/assign aged[slice] = 1'b0;/
+bench-bad-never-aged: BENCH_RUN := +test=two_inv tb/srs_tb_pins.sv +pins
+bench-bad-never-aged: BENCH_REASON := cycles after edge [0-9]*, from which it was the slice.s oldest
+bench-bad-capture-third: BENCH_EDITED = $(BENCH_CAPTURE)
+bench-bad-capture-third: BENCH_EDIT := s/in_ready <= !full_next || leave_next;/in_ready <= 1'b1;/
+bench-bad-capture-third: BENCH_RUN := +test=workload tb/srs_tb_pins.sv +pins
+bench-bad-capture-third: BENCH_REASON := the top held [23] warps of slice
+bench-bad-capture-head-early: BENCH_EDITED = $(BENCH_CAPTURE)
+bench-bad-capture-head-early: BENCH_EDIT := s/assign head_free = !out_valid || leave;/assign head_free = !out_valid || leave_next;/
+bench-bad-capture-head-early: BENCH_RUN := +test=make_up tb/srs_tb_pins.sv +pins
+bench-bad-capture-head-early: BENCH_REASON := 2 cycles after its handover, earliest 3, not a make-up
+bench-bad-capture-second-lost: BENCH_EDITED = $(BENCH_CAPTURE)
+bench-bad-capture-second-lost: BENCH_EDIT := s/assign head_in = second_select ? second_data : in_data;/assign head_in = in_data;/
+bench-bad-capture-second-lost: BENCH_RUN := +test=workload
+bench-bad-capture-second-lost: BENCH_REASON := warps of slice [67] left ahead of earlier warps that never left
 
 .PHONY: bench-sim-bad $(BENCH_BAD)
 bench-sim-bad: $(BENCH_BAD)
 
+# The edit must change exactly one line of the file. Each run goes on to its end, so that the
+# named failure is found behind any other.
 $(BENCH_BAD): bench-bad-%:
 	rm -rf $(PINS_DIR)/$*
 	mkdir -p $(PINS_DIR)/$*
-	sed "$(BENCH_EDIT)" rtl/srs_top_arbiter.sv > $(PINS_DIR)/$*/srs_top_arbiter.sv
-	! cmp -s rtl/srs_top_arbiter.sv $(PINS_DIR)/$*/srs_top_arbiter.sv
-	if $(call sim_bench,srs_tb,$(PINS_DIR)/$*/bench.log,$(filter-out rtl/srs_top_arbiter.sv,$(PINS_RTL)) \
-	    $(PINS_DIR)/$*/srs_top_arbiter.sv $(filter-out tb/srs_tb_pins.sv,$(PINS_BENCH)) $(BENCH_RUN) \
-	    +period_ns=$(PINS_PERIOD)) && grep -q '^BENCH PASS$$' $(PINS_DIR)/$*/bench.log; then \
-	  echo "$@: the changed arbiter was not found"; exit 1; \
+	sed "$(BENCH_EDIT)" $(BENCH_EDITED) > $(BENCH_COPY)
+	test "$$(diff $(BENCH_EDITED) $(BENCH_COPY) | grep -c '^>')" = 1
+	if $(call sim_bench,srs_tb,$(PINS_DIR)/$*/bench.log,$(BENCH_RTL) \
+	    $(BENCH_COPY) $(filter-out tb/srs_tb_pins.sv,$(PINS_BENCH)) $(BENCH_RUN) \
+	    +max_errors=1000000 +period_ns=$(PINS_PERIOD)) && grep -q '^BENCH PASS$$' $(PINS_DIR)/$*/bench.log; then \
+	  echo "$@: the changed RTL was not found"; exit 1; \
 	fi
 	grep -m 1 'BENCH FAIL.*$(BENCH_REASON)' $(PINS_DIR)/$*/bench.log
