@@ -33,10 +33,11 @@ all: slice-abstract top-place
 # CI
 # The function checks of each level (coverage since the RTL freeze), the slice's flow through placement with its
 # equivalence check, the early sign-off of both levels, the floorplan targets and the
-# project's own four-state benches, and the bench of the dispatch choice with its bad
-# inputs.
+# project's own four-state benches, the bench of the dispatch choice with its bad
+# inputs, and the top's bench with the slices' pins watched on the random run and the
+# make-up cases.
 ci: tools-present ci-function-slice ci-function-top ci-function-top-within slice-equiv ci-early-slice \
-  ci-early-top ci-targets clamp-sim reset-x-sim latency-sim arbiter-sim arbiter-sim-bad
+  ci-early-top ci-targets clamp-sim reset-x-sim latency-sim arbiter-sim arbiter-sim-bad bench-pins-ci
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/srs_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/slice_function

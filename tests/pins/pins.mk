@@ -16,17 +16,20 @@ PINS_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 # runs them all.
 PINS_MISSES := +test=dispatch,+seed=11 +test=dispatch,+seed=23 +test=dispatch,+seed=37 \
   +test=dispatch,+seed=51 +test=dispatch,+seed=64
-PINS_JUDGED := $(filter-out $(PINS_MISSES),$(PINS_RUNS))
 
-.PHONY: bench-pins-sim bench-pins-gates
+.PHONY: bench-pins-sim bench-pins-gates bench-pins-ci
 
-# $(1) folder, $(2) sources, $(3) the simulator's call
+# CI takes the random run and the make-up cases alone, in under a minute. The dispatch
+# runs, which hold the make-up cases too, fail on listed misses and stay out of CI.
+PINS_CI_RUNS := +test=random,+seed=7 +test=make_up
+
+# $(1) folder, $(2) sources, $(3) the simulator's call, $(4) the runs
 define pins_runs
 	rm -rf $(1)
 	mkdir -p $(1)
 	failed=0; \
-	for run in $(filter $(PINS_MISSES),$(PINS_RUNS)); do echo "$$run: listed miss, not run"; done; \
-	for run in $(PINS_JUDGED); do \
+	for run in $(filter $(PINS_MISSES),$(4)); do echo "$$run: listed miss, not run"; done; \
+	for run in $(filter-out $(PINS_MISSES),$(4)); do \
 	  log=$(1)/$$(echo $$run | tr -d '+' | tr '=' '-').log; \
 	  $(call $(3),srs_tb,$$log,$(2) $$(echo $$run | tr ',' ' ') +pins +period_ns=$(PINS_PERIOD)); \
 	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$run: pass"; \
@@ -37,11 +40,14 @@ define pins_runs
 endef
 
 bench-pins-sim:
-	$(call pins_runs,$(PINS_DIR)/rtl,$(PINS_RTL) $(PINS_BENCH),sim_bench)
+	$(call pins_runs,$(PINS_DIR)/rtl,$(PINS_RTL) $(PINS_BENCH),sim_bench,$(PINS_RUNS))
+
+bench-pins-ci:
+	$(call pins_runs,$(PINS_DIR)/ci,$(PINS_RTL) $(PINS_BENCH),sim_bench,$(PINS_CI_RUNS))
 
 bench-pins-gates: $(SCAN_LVT_MODELS)
 	$(foreach netlist,$(PINS_NETLISTS),test -f $(netlist) || { echo "bench-pins-gates: no netlist $(netlist)"; exit 1; };)
-	$(call pins_runs,$(PINS_DIR)/gates,$(PINS_NETLISTS) $(PINS_BENCH),sim_gates)
+	$(call pins_runs,$(PINS_DIR)/gates,$(PINS_NETLISTS) $(PINS_BENCH),sim_gates,$(PINS_RUNS))
 
 # BAD INPUTS
 # Copies of the RTL with one file edited (the arbiter unless BENCH_EDITED names another),
