@@ -2089,10 +2089,13 @@ module srs_tb;
       "workload":     test_workload();
       "light": begin
         // The sign-off reads no figure of a failing run, so the two-heavy-lane case follows
-        // the light run rather than the dispatch run.
+        // the light run rather than the dispatch run. The make-up cases follow it too, so
+        // that coverage and mutants, which skip the failing dispatch runs, see them.
         test_light();
         restart();
         test_mixed();
+        restart();
+        test_make_up_loads();
       end
       "two_inv": begin
         test_two_inv();
