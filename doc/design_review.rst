@@ -226,8 +226,8 @@ The changed plan (the dispatch merge with the link) was reviewed from the requir
    * - E3
      - The rules miss the requirement in general: 60 of 800 random loads inside it leave a slice below 0.99, although a schedule exists for every load of 16 within the plan's structural limits.
      - high
-     - Open. The choice orders by backlog, back-to-back rank and age, compares every pair of slices at once and takes the link only when port 1 is free. No rule with one capture entry met every draw in the model of the bench's loads (run m1: 4.7% of full-load draws below 0.97 with this choice, 4.1% and 3.3% with the candidates H1 and m3), because a slice at exactly four invocations loses every cycle in which it is held back. A second entry leaves 0.3% but synthesizes to 36,409 cells against 36,000. The candidates route about 95 ps short of setup (run m4) and were not built (review F1 to F7).
-     - Open: the five dispatch runs of the bench fail (``signoff/pending``, run b6 and the clean-checkout run). make arbiter-model gives the figures of every kind of draw (``runs/choice_model.rst``).
+     - Partly met. A held-back slice can leave again in the next cycle (a make-up), and the capture registers of slices 6 and 7 have second entries, so a hold no longer costs those slices a quad (review K1 to K6, L1 to L8). In the load harness on the block's own RTL 24 of 3,000 draws inside the requirement leave a slice below 0.97, against 168 with the choice of cc0086d; all of them are at 14.5 to 16 invocations a cycle, mostly on a slice of one entry. Second entries on more slices met more draws but did not route (runs w2 and w3).
+     - Open: the load harness (``runs/dispatch_harness.rst``, runs h12 and h17). The five dispatch runs pass every named, every-cycle and full-load case and fail only in phases above 16 invocations in some cycles (``signoff/pending``, run b7).
    * - E4
      - The launch register's "free at the next edge" can be read as one launch every three cycles, the link at 0.25 warp a cycle.
      - medium

@@ -279,8 +279,9 @@ The RTL was first frozen at commit 161512c, whose last change gave the top 96 sc
 
 - Commit 01b694e, the dispatch merge (see Dispatch merge), for review item C2: with lanes 0 and 1 at four invocations and the others at one, slices 0 and 1 accepted 0.75 quads a cycle against one.
 - Commit 2f98af4: slice 1 goes to port 0 when port 0 has nothing of its own to send. The dispatch run's random phase 1, inside the limits in every cycle, had slices 1 and 3 at 0.968 and 0.920 quads a cycle, because slice 1, sending back to back, took port 1 ahead of port 1's own slices while port 0 had room.
-- Commit cc0086d, where the RTL is frozen now: the dispatch merge with the link (see Dispatch merge). Slices 0, 4 and 6 reached only port 0 and slices 2, 3, 5 and 7 only port 1, so a group above 8 invocations a cycle shared one port although the two carry 16. The bench's dispatch run failed in its column phases (port 0 idle in 2 to 5 of 400 cycles with slices 0, 4 and 6 at 8.5 to 9.0 a cycle), and review items C2 and M2 named the load envelope as the cause.
-- Two later choices for review item E3 (home ports, and the same with the fixes of review items F1 and F2) were modelled, reviewed and run in the bench, but not built: both route about 95 ps short of setup at the slow corner and neither meets every load inside the requirement (``runs/choice_model.rst``). The RTL stays frozen at cc0086d.
+- Commit cc0086d: the dispatch merge with the link (see Dispatch merge). Slices 0, 4 and 6 reached only port 0 and slices 2, 3, 5 and 7 only port 1, so a group above 8 invocations a cycle shared one port although the two carry 16. The bench's dispatch run failed in its column phases (port 0 idle in 2 to 5 of 400 cycles with slices 0, 4 and 6 at 8.5 to 9.0 a cycle), and review items C2 and M2 named the load envelope as the cause.
+- Two later choices for review item E3 (home ports, and the same with the fixes of review items F1 and F2) were modelled, reviewed and run in the bench, but not built: both route about 95 ps short of setup at the slow corner and neither meets every load inside the requirement (``runs/choice_model.rst``).
+- Commit 6759a8e, where the RTL is frozen now: make-up departures, second capture entries on slices 6 and 7 and the count of warps against pops (see Make-up departures), for review item E3 and the five failing dispatch runs. On cc0086d 168 of 3,000 draws inside the requirement left a slice below 0.97 quads a cycle in the load harness, and the dispatch runs failed on the named loads heavy_4_and_5 and heavy_6_and_7 (0.750) on every seed. With this RTL 24 draws miss, every named, every-cycle and full-load case of the five dispatch runs passes, and they fail only on loads above 16 invocations in some cycles (``runs/dispatch_harness.rst``, ``runs/bench.rst``).
 
 Rules settled in the second review
 ----------------------------------

@@ -135,3 +135,53 @@ slice 2 only when port 1 has nothing else         workload     ``slice 2 sent no
 With the load in the two_inv run, ``make ci-function-top-within`` (``build/bench_within_2``) passes with every mutant caught: 30 of 30 over all modules and 20 of 20 in control logic (one of each by a hang), mutants 6 and 103 by test=two_inv. The slice's sign-off bench passes 15 of 15 items with the new bench (``build/signoff_slice_bench_1``).
 
 Not checked: the pins on the netlists (``make bench-pins-gates`` needs the routed top and slice, which this build does not hold), the earliest-arrival and cross-port order checks on a bad input, and the sign-off's own mutant draw on the new two_inv run.
+
+
+Make-up departures and second entries (run b7)
+----------------------------------------------
+
+The specification now lets the top hold two warps of slices 6 and 7, and send a slice's next warp at the edge after its last one (a make-up) into a place that no first departure takes (interface specification, Dispatch ports). The bench reads each warp's departure from the top off the slices' pins and the ports, and checks: the warps that the top holds (one of slices 0 to 5, two of slices 6 and 7); the departures in handover order, with the warp after a warp on the link two edges after it at the earliest; the earliest arrival, one cycle earlier only for a make-up whose slice's previous warp went onto a port at its handover edge; a make-up only where no other slice's oldest warp waits for that port; the idle-port check for a slice's oldest warp whose previous warp has left; and the wait bounds, 13 cycles for a slice's oldest warp from the later of its handover and its slice's previous departure, and 26 cycles from the handover for every warp. The oversubscribed share is one warp in every 17 cycles (13, plus the old allowance of 4 for the handover).
+
+New cases in the dispatch run and in ``+test=make_up``: ``slice4_behind_on_link`` (G1: slice 4 at four behind link launches, under the cross-port order check, with a figure of the launches whose slice's next warp follows within two cycles), ``slice2_held_back`` (slice 2 at four held back by a burst of slice 3; with second entries on slices 6 and 7 it no longer separates a design without make-ups and stays as a figure), and four staggered loads found with the load harness: the review's ``slices_0_and_5_at_four_staggered`` (K4), ``column_with_slice1_at_two_staggered``, ``slices_0_and_1_at_two_staggered`` and ``heavy_4_and_5_staggered``.
+
+Run b7 is ``make bench-pins-sim PINS_MISSES=`` on commit 0da9662 (RTL of commit 6759a8e), every run with the pins watched. workload, light, two_inv, sixteen, regs, power, random (seed 7) and make_up pass. The five dispatch runs fail only in the random phases that are inside the limits on average (4 to 7) and in the column phases above the column's rate, both of which go above 16 invocations in some cycles:
+
+==================================  ============  ============  ============  ============  ============
+Case                                Seed 11       Seed 23       Seed 37       Seed 51       Seed 64
+==================================  ============  ============  ============  ============  ============
+random phases 0 to 3 (lowest)       0.995         1.000         1.000         1.000         1.000
+random phases 4 to 7 (lowest)       0.990         0.968         0.955         0.985         0.990
+column phases, port 0 busy          386-397       393-400       395-400       395-400       399-400
+heavy_4_and_5                       1.000         1.000         1.000         1.000         1.000
+heavy_6_and_7                       1.000         1.000         1.000         1.000         1.000
+slices_3_and_4_at_four              1.000         1.000         1.000         1.000         1.000
+full_load phases (lowest)           0.995         0.998         1.000         0.998         1.000
+staggered make-up cases (lowest)    1.000         1.000         1.000         1.000         1.000
+slice0_at_six: slice 0, others      0.667, 1.000  0.667, 1.000  0.667, 1.000  0.667, 1.000  0.667, 1.000
+make-ups                            570           425           490           669           458
+worst wait, handover / as oldest    19 / 12       14 / 12       14 / 11       14 / 11       14 / 11
+G1: launches followed               27            31            40            35            36
+==================================  ============  ============  ============  ============  ============
+
+Seed 11 fails its three column phases (port 0 idle in 14, 8 and 3 of 400 cycles), seed 23 random phase 4 (slice 1 at 0.968) and column phase 1 (7), seed 37 random phases 6 and 7 (slices 6 and 4 at 0.955 and 0.960) and column phases 1 and 2 (5 and 4), seed 51 column phases 0 and 1 (1 and 5) and seed 64 column phase 2 (1). The sign-off's bench check sees the same lines without the pins. Against run b6 on cc0086d, ``heavy_4_and_5``, ``heavy_6_and_7`` and ``slices_3_and_4_at_four`` went from 0.750 to 0.968 to 1.000 on every seed, the every-cycle and full-load phases from 0.875 at worst to 0.995, the random phases on average from 0.868 to 0.955, and the worst wait from 27 to 19 cycles (11 to 12 as the slice's oldest).
+
+=================================================  ==============  ==============================================================================
+Bad input (``make bench-sim-bad``)                 Run             First failure
+=================================================  ==============  ==============================================================================
+mutant 6, slice 6 always ranked within its pair    make_up         ``heavy_4_and_5_staggered: slice 4 accepts 0.750 quads a cycle``
+mutant 103, bit 2 of slice 1's wait increment      make_up         ``column_with_slice1_at_two_staggered: slice 2 accepts 0.830 quads a cycle``
+port 0 never takes slice 1                         light, pins     ``port 0 idle in cycle 3243 while a warp of slice 1 ... waited as its slice's oldest``
+slice 2 only when port 1 has nothing else          workload        ``slice 2 sent no warp for 17 cycles ... limit 16``
+no make-up                                         make_up         ``column_with_slice1_at_two_staggered: slice 0 accepts 0.623 quads a cycle``
+make-up right after a warp on the link             make_up         ``slice 4: a warp left port 0 in cycle 161 ahead of an earlier warp`` (cross-port order)
+the link's mask on the other slice of the pair     make_up, pins   ``slice 4: a warp left the top at edge 160 for port 0, right after the slice's warp on the link``
+port 1 serving its own slices before the link      make_up         ``slice 4: a warp left port 0 in cycle 107 ahead of an earlier warp`` (cross-port order)
+no head ever aged                                  two_inv, pins   ``warp of slice 1 ... not on a port 14 cycles after edge 3087 ... limit 13``
+capture register always ready                      workload, pins  ``the top held 2 warps of slice 1 after edge 149``
+head free once its departure is picked             make_up, pins   ``warp of slice 7 on port 1 in cycle 604, 2 cycles after its handover, earliest 3, not a make-up`` (earliest arrival)
+second entry's warp overwritten                    workload        ``341 warps of slice 6 left ahead of earlier warps that never left``
+=================================================  ==============  ==============================================================================
+
+The earliest-arrival and cross-port order checks have each now failed on a bad input. The choice's own bench (``make arbiter-sim``, model slices) takes the new rules too, and its four bad inputs fail on four new loads inside the requirement (slices 2 and 3 at four with slice 1 at three; the column at nine invocations with slice 6 at three, with slices 4 and 6 at four, and with slice 7 at four).
+
+Weaknesses: the pins show a warp's departure only as a range while a port's skid register holds a warp, so the held, order and link checks are lenient there, and the idle-port and make-up checks judge only while both ports were ready for two cycles around the judged cycle; the column phases' bar (port 0 busy in every cycle) is stricter than the specification's work conservation, whose check passes in those phases; each staggered case was found on one start and may stop separating its bad input if the RTL changes; the bench was run in Verilator only through the sign-off's bench check (``make ci-function-top``), and on the netlists only through ``make bench-pins-gates`` of the release run.
