@@ -113,7 +113,7 @@ Each lane has nine credits. The tile buffer sends a quad on a lane only when it 
 
 The tile buffer's credit counters start at zero at ``rst_n``. The block sends no credit pulse during reset or in the first 16 gclk cycles after the rising edge of ``rst_n``, then returns nine credits on each lane, one per cycle. The tile buffer must be out of reset 16 cycles after the rising edge of ``rst_n``.
 
-A quad with n invocations occupies its slice's compactor for ceil(n/6) cycles. The top holds a slice's warp while the ports are busy and can send a held-back slice's next warp in the following cycle (see Dispatch ports), so a slice takes one quad per cycle while its quads give four invocations or fewer and the ports take its warps. Above four invocations a slice is never given the priority of a held-back slice, and it takes 4/n of a quad per cycle at n invocations when the ports have no spare room.
+A quad with n invocations occupies its slice's compactor for ceil(n/6) cycles. The top holds a slice's warp while the ports are busy, and can send a slice's next warp in the cycle after its last one where the ports have room (see Dispatch ports), so a slice takes one quad per cycle while its quads give four invocations or fewer and the ports take its warps. Above four invocations a slice is never given the priority of a held-back slice, and it takes 4/n of a quad per cycle at n invocations when the ports have no spare room.
 
 The last invocation of a quad is written into a warp buffer at most 9 cycles after the quad stood on the ``tile_*`` pins, counting the cycle in which it stood there as the first, when the quad finds its slice empty and a free warp buffer. When the port is also free, the warp that holds this invocation is on the dispatch port at most 15 cycles after the quad stood on the pins, or 17 when it travels by the link (see Dispatch ports).
 

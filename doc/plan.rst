@@ -70,7 +70,7 @@ W  Cells   Registers  Area (um2)  Worst slack, ideal
 6  25,032  5,433      3,542       -27.1 ps
 =  ======  =========  ==========  ==================
 
-W = 6 comes nearest the planned 26,000 cells and is the chosen width. A sixteen-invocation quad then takes three select cycles and ends in cycle 7, and the slice itself takes quads of up to six invocations at one per cycle. At the block's ports a slice is held to one warp every other cycle by its capture register (see Dispatch merge), so at one quad per cycle it sends four invocations a quad, and W above 4 buys latency, not throughput.
+W = 6 comes nearest the planned 26,000 cells and is the chosen width. A sixteen-invocation quad then takes three select cycles and ends in cycle 7, and the slice itself takes quads of up to six invocations at one per cycle. At the block's ports a slice's first departures come one warp every other cycle, with a second departure in the next cycle only where the ports have room (see Dispatch merge), so at one quad per cycle it sends about four invocations a quad, and W above 4 buys latency, not throughput.
 
 The top's first synthesis gave 28,103 cells (8,641 registers, run p1) against the first estimate of 18,000. The difference is the warp path. Each slice's warp output is captured in a register next to its clamps (401 flops a slice), so that the ready path from a dispatch port never crosses a channel and a slice in one cycle, and the link and the ports' output and skid registers add 1,600 flops more. The estimate left these registers out. The top's planned size is therefore 26,000 cells, from its synthesis at the RTL freeze of commit cc0086d (26,289 cells, run r10), and its size limit is 52,000 cells. The second entries of slices 6 and 7 and the make-up rules bring it to 29,214 (see Size).
 
@@ -139,7 +139,7 @@ With these ways every load inside the requirement has room. In every cut of the 
 Choice
 ~~~~~~
 
-The choice is made one cycle ahead, from flops (``srs_top_arbiter``). In cycle c it looks at the capture registers' valid flops, leaves out those whose warp leaves at the next edge, and picks what each port and the link take at edge c+2. The picks are registered at edge c+1 and drive every select of 400 bits from flops. The registered pick of a slice also sets its capture register's ready flop, so a full capture register takes the slice's next warp on the edge on which its head leaves. A capture register holds two warps, and its head leaves at the earliest two edges after it became the head, so a slice at four invocations a quad keeps its rate from first departures alone. A slice that was held back leaves again in the next cycle where there is room (see Make-up departures).
+The choice is made one cycle ahead, from flops (``srs_top_arbiter``). In cycle c it looks at the capture registers' valid flops, leaves out those whose warp leaves at the next edge, and picks what each port and the link take at edge c+2. The picks are registered at edge c+1 and drive every select of 400 bits from flops. The registered pick of a slice also sets its capture register's ready flop, so a full capture register takes the slice's next warp on the edge on which its head leaves. A head leaves at the earliest two edges after it became the head, so a slice at four invocations a quad keeps its rate from first departures alone. A slice can leave again in the next cycle where there is room, and the capture registers of slices 6 and 7 hold two warps (see Make-up departures).
 
 - The ports are work-conserving: neither stays idle while a warp that it can take directly waits, except for the second slice of a pair whose partner leaves in that cycle.
 - Every pair of slices is compared at once on a key. A first departure that has waited 7 cycles comes first, then the first departure of a behind slice, and a make-up departure comes last. Among the others a slice that holds or offers a further warp comes first, because its lane stalls next. Then come the slices that send back to back (the last warp left at the last edge and the next is already held), while no warp has waited 4 cycles, then the oldest warp. Among equal keys a pointer that moves by three slices each cycle decides. Within a pair a first departure leads a make-up and a behind slice leads the other, and then the slice that sends back to back leads unless its partner has waited two cycles.
