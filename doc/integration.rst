@@ -39,16 +39,16 @@ Supplies and bumps
 
 =======  ========  ============================  =====  ===========  ==========  ===========  =====  =====
 Net      Domain    Supplies                      Sites  Feed points  Edge-heavy  Two-inv.     Drop   Drop
-                                                                     power       power        (t21)  (t22)
+                                                                     power       power        (t33)  (t34)
 =======  ========  ============================  =====  ===========  ==========  ===========  =====  =====
-VDD      PD_TOP    top logic, clamps, sequencer  12     76           33.9 mW     31.0 mW      1.53%  1.54%
-VDD_MS   PD_MS     the eight slices              16     115          112.8 mW    126.4 mW     1.19%  1.33%
-VSS      both      both                          16     208          --          --           1.73%  1.84%
+VDD      PD_TOP    top logic, clamps, sequencer  12     71           36.6 mW     34.1 mW      1.59%  1.53%
+VDD_MS   PD_MS     the eight slices              16     115          114.2 mW    135.1 mW     1.21%  1.43%
+VSS      both      both                          16     208          --          --           1.73%  1.78%
 =======  ========  ============================  =====  ===========  ==========  ===========  =====  =====
 
-The power figures are those of runs t21 and t22 at the typical corner, with each slice at its own run's power at the stream (14.10 mW in run s9, 15.80 mW in run s10). The block's drop limit of 2.4% at the peak is shared as 0.4% inside a slice and 2.0% in the top, from bump to cell or slice pin. The worst points lie in the south channel: VDD at a clock buffer at (85.2, 8.9) um, VSS at port 0's registers at its west end, (2.1, 4.3) um, 68 um from the nearest VSS site. VDD_MS is worst at slice 6.
+The power figures are those of runs t33 and t34 at the typical corner, on the routed top of run r11 with the bump map above, with each slice at its own run's power at the stream (14.28 mW in run s17, 16.89 mW in run s18). The block's drop limit of 2.4% at the peak is shared as 0.4% inside a slice and 2.0% in the top, from bump to cell or slice pin. VDD is worst at a clock buffer at (303.6, 100.2) um, VSS at a buffer over slice 5's channel at (117.6, 204.1) um at the edge-heavy stream and at a clock buffer in the south channel at (170.2, 11.3) um at the two-invocation stream. VDD_MS is worst at slice 6.
 
-The bumps sit on a 50 um array whose origin is (20.0, 8.0) um in the block's coordinates, so a row of sites lies in every horizontal channel (y = 8, 108, 208 and 308 um) and the rows between lie over the middle of each row of slices. The top's M8 and M9 straps are drawn for these sites, so the chip's bump array must pass through that point when the block is placed. A site whose centre lies over a slice carries VDD_MS. Of the others, one in three (column plus row a multiple of three, counted from the origin) carries VDD and the rest VSS, because VSS also returns the slices' current. The sites at (220, 8) and (220, 208) um carry VDD as well, for the south channel east of x = 200 um and the corner of the spine, where the top's logic is densest. A site counts when its centre is inside the L and off its edge.
+The bumps sit on a 50 um array whose origin is (20.0, 8.0) um in the block's coordinates, so a row of sites lies in every horizontal channel (y = 8, 108, 208 and 308 um) and the rows between lie over the middle of each row of slices. The top's M8 and M9 straps are drawn for these sites, so the chip's bump array must pass through that point when the block is placed. A site whose centre lies over a slice carries VDD_MS. Of the others, one in three (column plus row a multiple of three, counted from the origin) carries VDD and the rest VSS, because VSS also returns the slices' current. The sites at (220, 8), (220, 208) and (70, 8) um carry VDD as well, for the south channel east of x = 200 um, the corner of the spine, where the top's logic is densest, and the south channel west of x = 120 um; the site at (20, 8) um carries VSS, beside port 0's registers at the west end of the south channel. A site counts when its centre is inside the L and off its edge.
 
 The map of the sites, north at the top, with the number of feed points where a pad has fewer than five:
 
@@ -66,7 +66,7 @@ y \\ x  20       70      120     170      220     270     320     370
 
 Every slice gets two VDD_MS sites, and every pad lies inside the die.
 
-Each bump is taken as a pad 16 um square on its site. The sign-off feeds it at points every 3 um along the M9 straps of its net that run under the pad (``make top-bumps`` writes them, and the project's checks compare them with the sign-off configuration): 76 points for VDD, 115 for VDD_MS and 208 for VSS. The VDD pads at (20, 308) and (170, 308) um get four and two points, because the M9 straps of VDD end at y = 306.5 um.
+Each bump is taken as a pad 16 um square on its site. The sign-off feeds it at points every 3 um along the M9 straps of its net that run under the pad (``make top-bumps`` writes them, and the project's checks compare them with the sign-off configuration): 71 points for VDD, 115 for VDD_MS and 208 for VSS. The VDD pads at (20, 308) and (170, 308) um get four and two points, because the M9 straps of VDD end at y = 306.5 um.
 
 VDD_MS is switched off the die. The block has no power switch of its own, and both supplies run at the same voltage, so there are no level shifters and no retention. The slices keep no state across an off period. The rules for the supply are:
 

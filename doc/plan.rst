@@ -233,7 +233,7 @@ PD_TOP on VDD holds everything but the slices, and PD_MS on VDD_MS holds the eig
 
 The IR limit of 3% at 1.25 times the peak power is 2.4% at the peak. It is shared out as 0.4% inside a slice and 2.0% in the top, from bump to cell or to slice pin. The slice's grid has M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um, with its VDD_MS and VSS pins on M6. The top's grid carries VDD, VDD_MS and VSS on a mesh that fills M8 and M9, and drops through M7 and the channel feeds.
 
-Bumps sit on a 50 um array over the outline. A site whose centre lies over a slice carries VDD_MS. Elsewhere one site in three (column plus row a multiple of three) carries VDD and the others VSS, since VSS also returns the slices' current. The origin (20.0, 8.0) um puts every other row of sites in a horizontal channel (y = 8, 108, 208 and 308 um) and the rows between over the middle of each row of slices, with two sites on each slice. The sites at (220, 8) and (220, 208) um carry VDD as well: in run t17 the south channel east of x = 200 um and the corner of the spine, where the top's logic is densest, read the worst VDD drop outside two unfed rails (1.7% and 2.0%). VDD carries the top's own current alone, which that run counted in full.
+Bumps sit on a 50 um array over the outline. A site whose centre lies over a slice carries VDD_MS. Elsewhere one site in three (column plus row a multiple of three) carries VDD and the others VSS, since VSS also returns the slices' current. The origin (20.0, 8.0) um puts every other row of sites in a horizontal channel (y = 8, 108, 208 and 308 um) and the rows between over the middle of each row of slices, with two sites on each slice. The sites at (220, 8) and (220, 208) um carry VDD as well: in run t17 the south channel east of x = 200 um and the corner of the spine, where the top's logic is densest, read the worst VDD drop outside two unfed rails (1.7% and 2.0%). VDD carries the top's own current alone, which that run counted in full. The sites at (20, 8) and (70, 8) um trade places, VSS at the first and VDD at the second: in run t32 port 0's registers at the west end of the south channel, 68 um from the nearest VSS site, read 2.05% of VSS at the two-invocation stream, and with the trade the worst VSS drop is 1.78% there (run t34) and VDD's 1.53%.
 
 ======  =====
 Net     Sites
@@ -263,7 +263,7 @@ The grid of the top:
 - M8 and M9 filled with straps of VDD, VSS, VDD_MS and VSS in turn, 1.7 um wide at 2.82 um centres, a group every ninth of the slice pitch, so that every horizontal channel holds its VDD and VSS straps at the same place. VDD straps over the slices cost no M7 track.
 - The slices' VDD_MS and VSS pins on M6 join M7 straps over each slice every 7.2 um.
 
-On this grid the sign-off reads VDD 1.53%, VSS 1.73% and VDD_MS 1.19% at the edge-heavy stream (run t21), and 1.54%, 1.84% and 1.33% at the two-invocation stream (run t22). VSS misses the aim of 1.6% but keeps under the share of 2.0%. Its worst point is the west end of the south channel, where port 0's registers stand 68 um from the nearest VSS site.
+On this grid the sign-off reads VDD 1.53%, VSS 1.73% and VDD_MS 1.19% at the edge-heavy stream (run t21), and 1.54%, 1.84% and 1.33% at the two-invocation stream (run t22). VSS misses the aim of 1.6% but keeps under the share of 2.0%. Its worst point is the west end of the south channel, where port 0's registers stand 68 um from the nearest VSS site. With the make-up departures and the second entries the top draws 150.8 and 169.2 mW, and that point read 2.05% at the two-invocation stream (run t32) until the sites at (20, 8) and (70, 8) um traded nets (above): the sign-off then reads VDD 1.59%, VSS 1.73% and VDD_MS 1.21% at the edge-heavy stream and 1.53%, 1.78% and 1.43% at the two-invocation stream (runs t33 and t34).
 
 The quick estimate with the bench's workload activity (``make top-ir-estimate``) compares grids on the placed top, with each slice at its own sign-off run's power. On a placement of the merge before run t15 it gave VDD 1.90%, VSS 2.97% and VDD_MS 0.90% (run e5), and on the placed top of run t19 VDD 2.17%, VSS 2.52% and VDD_MS 0.90% (run e6), where the sign-off then read 1.67%, 1.72% and 1.19% on the same layout (run t20). On run t14's own layout it read VDD 75.6%, VSS 64.2% and VDD_MS 2.43% against the sign-off's 60.2%, 47.2% and 1.82%, so it reads a quarter to a third high.
 

@@ -148,7 +148,13 @@ set least_slice_sites 3
 # between the VDD sites at x = 170 and 320 um, and the corner of the spine, where
 # the top's logic is densest. In run t17 (origin (20, 8)) those two places read
 # the worst VDD drop outside the unfed rails, 1.7% and 2.0%; both sites carried VSS.
-set vdd_sites [setting BUMP_VDD_SITES {{220.0 8.0} {220.0 208.0}}]
+set vdd_sites [setting BUMP_VDD_SITES {{220.0 8.0} {220.0 208.0} {70.0 8.0}}]
+
+# Sites that carry VSS whatever the pattern gives. Port 0's registers at the west end
+# of the south channel stood 68 um from the nearest VSS site and read 2.05% at the
+# two-invocation stream (run t32); the site beside them carried VDD, which draws only
+# the top's own current, and trades places with the next site east.
+set vss_sites [setting BUMP_VSS_SITES {{20.0 8.0}}]
 
 # Sites of one origin as {column row x y net slice}. A site over a slice carries
 # VDD_MS. Elsewhere one site in three (column + row a multiple of three) carries VDD
@@ -175,6 +181,8 @@ proc array_sites {origin_x origin_y} {
         set net VDD_MS
       } elseif {[list $x $y] in $::vdd_sites} {
         set net VDD
+      } elseif {[list $x $y] in $::vss_sites} {
+        set net VSS
       } elseif {($column + $row) % 3} {
         set net VSS
       } else {
