@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that reached a stage worth recording. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, hold at SS unless FF is named. Before the clock tree the clock is ideal and the wires are estimated from placement. Runs s4, s5, s7 to s9, s12, s13, s15, t14, t17, t21, t23, t24, t26, t28 and t29 give the sign-off command's figures, the others the layout tool's. Placement trials p1 to p6 and grid estimates g1 to g7 are in one table of their record each; the first and best lines stand here. Runs e1 to e4 are quick drop estimates on the placed top, f1 is the flat timing of the top with its eight slices, and sc1 the scan shift simulation of the routed netlists; the sign-off figures of t13 are in ``excerpts/``. Overflow is that of a global route, in tracks beyond the router's 25% reserve.
+One line per run that reached a stage worth recording. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, hold at SS unless FF is named. Before the clock tree the clock is ideal and the wires are estimated from placement. Runs s4, s5, s7 to s9, s12, s13, s15, s17, t14, t17, t21, t23, t24, t26, t28, t29, t31, w6 and rt3 give the sign-off command's figures, the others the layout tool's. Placement trials p1 to p6 and grid estimates g1 to g7 are in one table of their record each; the first and best lines stand here. Runs e1 to e4 are quick drop estimates on the placed top, f1 is the flat timing of the top with its eight slices, and sc1 the scan shift simulation of the routed netlists; the sign-off figures of t13 are in ``excerpts/``. Overflow is that of a global route, in tracks beyond the router's 25% reserve.
 
 ====  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 Run   Level  Stage reached               WNS (ps)             TNS (ps)  Hold (ps)   Overflow              DRC          Cell area (um2)      Record
@@ -116,6 +116,30 @@ f4    block  flat timing of t29          +29.9                0         +6.7 (FF
 sc5   block  scan shift of t29           --                   --        --          --                    --           --                   release_1_1.rst
 rs2   slice  release run, SIGNOFF PASS   --                   --        --          --                    --           --                   release_1_1.rst
 rt2   top    release run, FAIL (open)    +30.6                0         +6.4 (FF)   4,990 tracks          3 (router)   --                   release_1_1.rst
+h1    top    RTL, 6 x 1,000 draws        --                   --        --          --                    --           --                   dispatch_harness.rst
+h2    top    RTL, candidates to h9       --                   --        --          --                    --           --                   dispatch_harness.rst
+h10   top    RTL, way 1, 6 x 1,000       --                   --        --          --                    --           --                   dispatch_harness.rst
+h11   top    RTL, slices 4-7, 6 x 1,000  --                   --        --          --                    --           --                   dispatch_harness.rst
+h12   top    RTL of 6759a8e, 6 x 1,000   --                   --        --          --                    --           --                   dispatch_harness.rst
+h13   top    RTL, seed 23, to h17        --                   --        --          --                    --           --                   dispatch_harness.rst
+w1    top    routed, way 1               +11.2                0         +12.9 (FF)  6,409 tracks          --           --                   make_up_layout.rst
+w2    top    global route, eight         -267.0               -3,091    -0.5        20,546 tracks         --           --                   make_up_layout.rst
+w3    top    routed, slices 4 to 7       -141.8               -1,438    +8.3        9,508 tracks          --           --                   make_up_layout.rst
+w4    top    global route, 6 and 7       -23.3                -134      -8.2        6,275 tracks          --           --                   make_up_layout.rst
+w5    top    global route, nine bits     -70.9                -2,149    +18.1       8,080 tracks          --           --                   make_up_layout.rst
+w6    top    final, 6759a8e              +5.0 (sign-off)      0         +10.4 (FF)  6,544 tracks          3 (router)   --                   make_up_layout.rst
+b7    block  testbench of 6759a8e        --                   --        --          --                    --           --                   bench.rst
+r11   block  make signoff, clean, FAIL   --                   --        --          --                    --           --                   release_1_2.rst
+s17   slice  SIGNOFF PASS, recorded      +19.3                0         +10.8 (FF)  0                     0            4,275.5              release_1_2.rst
+s18   slice  power and IR, two_inv       --                   --        --          --                    --           --                   release_1_2.rst
+t31   top    SIGNOFF OPEN, recorded      +5.0                 0         +10.4 (FF)  6,544 tracks          3 (router)   --                   release_1_2.rst
+t32   top    IR, two_inv, FAIL (VSS)     --                   --        --          --                    --           --                   release_1_2.rst
+t33   top    IR, new bumps, edge-heavy   --                   --        --          --                    --           --                   release_1_2.rst
+t34   top    IR, new bumps, two_inv      --                   --        --          --                    --           --                   release_1_2.rst
+f5    block  flat timing of t31          +16.2                0         +11.2 (FF)  --                    --           --                   release_1_2.rst
+sc6   block  scan shift of t31           --                   --        --          --                    --           --                   release_1_2.rst
+rs3   slice  release run, SIGNOFF PASS   --                   --        --          --                    --           --                   release_1_2.rst
+rt3   top    release run, FAIL (open)    +5.0                 0         +10.4 (FF)  6,544 tracks          3 (router)   --                   release_1_2.rst
 ====  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 
-The synthesis slacks of s1, m2 and m3 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs s15 and t29 (clean-checkout run r10). ``excerpts/`` keeps the verdict lines of the sign-off runs.
+The synthesis slacks of s1, m2 and m3 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs s17 and t31 (clean-checkout run r11). ``excerpts/`` keeps the verdict lines of the sign-off runs.

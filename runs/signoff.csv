@@ -8,6 +8,7 @@ srs_slice,bench_accept_rate_slice5,1
 srs_slice,bench_accept_rate_slice6,1
 srs_slice,bench_accept_rate_slice7,1
 srs_slice,bench_column_with_slice1_at_two_min_accept_rate,1
+srs_slice,bench_column_with_slice1_at_two_staggered_min_accept_rate,1
 srs_slice,bench_edge_lanes_accept_rate_slice0,1
 srs_slice,bench_edge_lanes_accept_rate_slice1,1
 srs_slice,bench_edge_lanes_accept_rate_slice2,1
@@ -16,6 +17,7 @@ srs_slice,bench_edge_lanes_accept_rate_slice4,1
 srs_slice,bench_edge_lanes_accept_rate_slice5,1
 srs_slice,bench_edge_lanes_accept_rate_slice6,1
 srs_slice,bench_edge_lanes_accept_rate_slice7,1
+srs_slice,bench_heavy_4_and_5_staggered_min_accept_rate,1
 srs_slice,bench_heavy_7_alone_min_accept_rate,1
 srs_slice,bench_invocations_per_cycle,16
 srs_slice,bench_light_accept_rate_slice0,1
@@ -27,6 +29,10 @@ srs_slice,bench_light_accept_rate_slice5,1
 srs_slice,bench_light_accept_rate_slice6,1
 srs_slice,bench_light_accept_rate_slice7,1
 srs_slice,bench_slice1_at_four_min_accept_rate,1
+srs_slice,bench_slice2_held_back_accept_rate_slice2,1
+srs_slice,bench_slice4_behind_on_link_followed,26
+srs_slice,bench_slices_0_and_1_at_two_staggered_min_accept_rate,1
+srs_slice,bench_slices_0_and_5_at_four_staggered_min_accept_rate,1
 srs_slice,cell_area_um2,4275.53
 srs_slice,core_area_um2,7652.75
 srs_slice,die_area_um2,8035.33
@@ -34,7 +40,7 @@ srs_slice,excepted_endpoints,0
 srs_slice,exceptions,1
 srs_slice,hold_slack_ns,0.010819
 srs_slice,period_ns,0.8889
-srs_slice,power_mw,14.0977
+srs_slice,power_mw,14.2802
 srs_slice,setup_slack_ns,0.019313
 srs_slice,synth_cells,25032
 srs_slice,timed_endpoints,27991
@@ -48,6 +54,7 @@ srs_top,bench_accept_rate_slice5,1
 srs_top,bench_accept_rate_slice6,1
 srs_top,bench_accept_rate_slice7,1
 srs_top,bench_column_with_slice1_at_two_min_accept_rate,1
+srs_top,bench_column_with_slice1_at_two_staggered_min_accept_rate,1
 srs_top,bench_edge_lanes_accept_rate_slice0,1
 srs_top,bench_edge_lanes_accept_rate_slice1,1
 srs_top,bench_edge_lanes_accept_rate_slice2,1
@@ -56,6 +63,7 @@ srs_top,bench_edge_lanes_accept_rate_slice4,1
 srs_top,bench_edge_lanes_accept_rate_slice5,1
 srs_top,bench_edge_lanes_accept_rate_slice6,1
 srs_top,bench_edge_lanes_accept_rate_slice7,1
+srs_top,bench_heavy_4_and_5_staggered_min_accept_rate,1
 srs_top,bench_heavy_7_alone_min_accept_rate,1
 srs_top,bench_invocations_per_cycle,16
 srs_top,bench_light_accept_rate_slice0,1
@@ -67,16 +75,20 @@ srs_top,bench_light_accept_rate_slice5,1
 srs_top,bench_light_accept_rate_slice6,1
 srs_top,bench_light_accept_rate_slice7,1
 srs_top,bench_slice1_at_four_min_accept_rate,1
-srs_top,cell_area_um2,6351.02
+srs_top,bench_slice2_held_back_accept_rate_slice2,1
+srs_top,bench_slice4_behind_on_link_followed,26
+srs_top,bench_slices_0_and_1_at_two_staggered_min_accept_rate,1
+srs_top,bench_slices_0_and_5_at_four_staggered_min_accept_rate,1
+srs_top,cell_area_um2,7039.84
 srs_top,core_area_um2,128315
 srs_top,die_area_um2,128534
 srs_top,excepted_endpoints,172
 srs_top,exceptions,21
-srs_top,hold_slack_ns,0.006381
+srs_top,hold_slack_ns,0.01036
 srs_top,max_delays_ns,0.8889
 srs_top,period_ns,0.8889
-srs_top,power_mw,141.572
-srs_top,setup_slack_ns,0.030608
-srs_top,synth_cells,26289
-srs_top,timed_endpoints,41532
-srs_top,wire_length_um,1.10591e+06
+srs_top,power_mw,150.841
+srs_top,setup_slack_ns,0.005022
+srs_top,synth_cells,29206
+srs_top,timed_endpoints,44976
+srs_top,wire_length_um,1.12891e+06
