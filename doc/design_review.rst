@@ -376,8 +376,8 @@ A change for E3 was reviewed twice from the requirements and the changed plan al
    * - L2
      - The link's test for a waiting warp of slice 2 or 3 looks at the current cycle, not at the edge that the launch claims, so the link carries 3 warps in 8 cycles where 4 are needed (slices 0, 4 and 6 at four and slice 3 at one).
      - high
-     - Open. The rule is that of the RTL freeze and was not changed; it is the cause of the harness's named misses (column_with_slice1_at_two, port 1 idle once in 12 cycles at the launch).
-     - Harness runs h13 and h14, and the column phases of the five dispatch runs (``signoff/pending``).
+     - The launch test looks at the cycle that the launch claims (the plan, Launch test), and A leaves port 0's candidates in the cycle of a launch. The load named here passes with either test (1.000, bench case ``link_with_slice3_at_one``); the traced case column_with_slice1_at_two at lane starts 0, 7, 4, 2, 6, 2, 7, 1 had slices 0 and 6 at 0.917 and 0.920 with the old test and 1.000 with the new.
+     - Bench case ``column_with_slice1_at_two_launch`` in the make-up run and the dispatch run; bad input ``launch-now`` (the old test) fails it. Harness runs h18 and h19.
    * - L3
      - A make-up on port 1 stops a launch, since the launch needs port 1 to pick nothing.
      - high
@@ -433,3 +433,63 @@ A change for E3 was reviewed twice from the requirements and the changed plan al
      - medium
      - 29,214 synthesized cells against 52,000; 15 gclk chains of 619 flops at most.
      - The sign-off's size check and the scan chain check of the placed top.
+
+Review of the launch test
+-------------------------
+
+The change for L2 was reviewed from the requirements and the changed plan alone, before its RTL was committed, by cycle-by-cycle cases. The reviewer ran nothing. The rule had been tried in the bench and the load harness on candidate RTL first, and the findings were checked in the bench on the RTL of the freeze and on the changed RTL (``runs/launch_test.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The interface drops the whole test in a cycle that the link's last warp claims, the plan only the waiting first departures. With the interface's wording, slice 0 at four, slices 4 and 6 at two and slices 2 and 3 at four started late, launches in every claimed cycle take every other cycle of port 1 from slices 2 and 3.
+     - high
+     - The interface now words the rule as the plan and the RTL have it: a warp refused to slice 2 or 3 stops a launch in every cycle. The chain is real in the RTL of the earlier freeze, whose test passed in every claimed cycle: slices 2 and 3 at 0.677, port 0 busy 206 of 400 cycles. The changed RTL holds 1.000.
+     - Bench case ``late_2_and_3_beside_launches``; bad input ``launch-offered`` (the test without those warps) fails it.
+   * - N2
+     - The warp offered behind a head of slice 2 at four stops the launch in every other cycle, so the design load (slices 0, 4 and 6 at four with slice 2 at four) gets no launch.
+     - high
+     - Not so in the RTL: the flop read is set only for a warp that the full capture register refused at the last edge, and a slice at four hands its next warp over at the edge at which its head leaves. The plan now says which flop the test reads.
+     - Named bench case ``column_and_slice2`` (1.000 on every seed) and the harness's named draws of it, none below 0.97.
+   * - N3
+     - The plan's claim that the wait bounds do not change is not derived: two waiting heads of slices 2 and 3 in a claimed cycle, with a launch in each claimed cycle, may delay slice 3 by two claims.
+     - medium
+     - Kept, with the bounds checked rather than derived: the bench checks 13 cycles as the oldest and 26 from the handover on every warp of every run with the pins watched.
+     - Five dispatch runs and the make-up run with the pins (run b8: worst 19 cycles from the handover and 12 as the oldest); harness runs h18 and h19 (no check failed in 6,000 draws each, worst wait from the handover 17).
+   * - N4
+     - Slices 0, 1, 4 and 6 at four: a launch made while slice 1's head waits with nothing visible behind it claims port 1 in the cycle in which slice 1 has its next warp, and slice 1 loses a quad.
+     - medium
+     - Not changed. The load was run from 12 random lane starts and one fixed start on both RTL versions, all at 1.000.
+     - Bench case ``column_with_slice1_at_four``.
+   * - N5
+     - "Port 0 has another candidate" is judged before the ports share slice 1 and B, so a launch can leave port 1 idle in its own cycle while using a port 1 slot two cycles later.
+     - medium
+     - Not changed. Port 1 keeps every pick beside a launch, and the idle-port check of the bench passes on every run.
+     - Idle-port check on every run with the pins; harness full-load and every-cycle kinds (8 and 0, and 6 and 1, draws below 0.97 at seeds 11 and 23, against 17 and 2, and 10 and 0, before).
+   * - N6
+     - The Timing and Size sections still describe the old choice, and the test stands in series with the ports' comparison.
+     - medium
+     - Port 0's candidates are found with and without A beside the test, which only selects them. Synthesis and placement slack are in the plan's RTL freeze entry.
+     - Setup at SS on the routed top.
+   * - N7
+     - The interface's rule is worded in internal cycles and cannot be checked at the pins.
+     - medium
+     - Reworded in edges at the slices' pins and the ports. No check of it at the pins is written; the bench judges it by its cases' rates only.
+     - Open as a pin check.
+   * - N8
+     - The plan names slice 1 or B where the interface names slices 1, 5 or 7, and repeats the rule on the launched slice's next warp.
+     - low
+     - Both name slice 1 and slices 5 and 7 apart, since a head of pair 5/7 now stops a launch in any case (the harness's named draws fell from 13 to 6 below 0.97 with that rule). The rule on the next warp stays in Make-up departures and Launch test.
+     - Wording.
+   * - N9
+     - In the load of the L2 trace port 1 is not full: port 0 can take 1.0 and port 1 0.75 warps a cycle with no link.
+     - low
+     - Not so: slices 0, 4 and 6 give 10 invocations, 1.25 warps a cycle, and only port 0 and the link reach them, so the link must carry a quarter of a warp and port 1 is full with slice 2, slice 1 and the link. The freeze entry gives the runs before and after.
+     - Bench case ``column_with_slice1_at_two_launch``.

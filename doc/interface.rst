@@ -136,7 +136,7 @@ Slice    Port 0                      Port 1
 
 Slices 4 and 6 share one way out of their column, and slices 5 and 7 share one way down over slice 1, so at most one warp of each of these pairs leaves its held place in a cycle. The link carries one warp of slice 4 or 6 to port 1 in two beats of 200 bits. It takes a warp at most every other cycle, and the warp is on port 1 two cycles later than it would have been on port 0.
 
-A warp handed over at edge t is on a port (``dispN_valid`` high with its data) at the earliest in the cycle after edge t+2, or after edge t+4 by the link. A make-up warp is on a port at the earliest in the cycle after edge t+1, where t is also the edge at which the slice's previous warp went onto a port. A warp leaves the top when it goes into a port's register or onto the link, and the warp of the same slice that follows a warp on the link leaves the top two edges after it at the earliest. While both ports are ready, a port never shows valid low in the cycle after edge t+2 while a warp that it can take directly was handed over at edge t or earlier, is neither on a port nor on the link, and is the oldest such warp of its slice, whose previous warp left the top at edge t or earlier, unless a warp of the same slice or of the same pair (4 and 6, or 5 and 7) left the top for the other port or the link at the same edge. Port 1 takes a warp arriving on the link ahead of every other warp. The link is used only when the block can send the warp to port 1 without holding back a slice that sends a warp every other cycle to port 1.
+A warp handed over at edge t is on a port (``dispN_valid`` high with its data) at the earliest in the cycle after edge t+2, or after edge t+4 by the link. A make-up warp is on a port at the earliest in the cycle after edge t+1, where t is also the edge at which the slice's previous warp went onto a port. A warp leaves the top when it goes into a port's register or onto the link, and the warp of the same slice that follows a warp on the link leaves the top two edges after it at the earliest. While both ports are ready, a port never shows valid low in the cycle after edge t+2 while a warp that it can take directly was handed over at edge t or earlier, is neither on a port nor on the link, and is the oldest such warp of its slice, whose previous warp left the top at edge t or earlier, unless a warp of the same slice or of the same pair (4 and 6, or 5 and 7) left the top for the other port or the link at the same edge. Port 1 takes a warp arriving on the link ahead of every other warp. A warp of slice 4 or 6 goes on the link at edge t+2 (it is on port 1 after edge t+4) only if, at edge t, neither slice 2 nor slice 3 offered a warp that the top did not take, and, unless the link's previous warp went onto port 1 at edge t+2, no warp of slice 2, 3, 5 or 7 and no warp of slice 1 with a later warp of slice 1 refused at edge t waited as its slice's oldest. The link is then used only when port 1 does not need the edge that it takes for another slice's first departure.
 
 The warps of one slice that leave on one port leave in the order in which they were closed. The order between slices is free. A warp of a slice can leave on one port before an earlier warp of the same slice leaves on the other only if the other port's ready was low in some cycle after that earlier warp was handed over. While both ports are always ready every slice's warps therefore leave in the order in which they were closed, and two warps of one slice may leave in the same cycle on the two ports, the earlier one on port 1.
 

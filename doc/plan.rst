@@ -144,7 +144,7 @@ The choice is made one cycle ahead, from flops (``srs_top_arbiter``). In cycle c
 - The ports are work-conserving: neither stays idle while a warp that it can take directly waits, except for the second slice of a pair whose partner leaves in that cycle.
 - Every pair of slices is compared at once on a key. A first departure that has waited 7 cycles comes first, then the first departure of a behind slice, and a make-up departure comes last. Among the others a slice that holds or offers a further warp comes first, because its lane stalls next. Then come the slices that send back to back (the last warp left at the last edge and the next is already held), while no warp has waited 4 cycles, then the oldest warp. Among equal keys a pointer that moves by three slices each cycle decides. Within a pair a first departure leads a make-up and a behind slice leads the other, and then the slice that sends back to back leads unless its partner has waited two cycles.
 - Where one source of slice 1 and B is first at both ports, it goes to the port whose second candidate comes later in that order, so both ports stay busy.
-- The link is not work-conserving. A launch claims port 1 two cycles later, and is made only when port 1 picks nothing else in this cycle and neither slice 2 nor slice 3 waits. A then goes to the link when it does not take port 0, or when port 0 has another candidate. The arriving warp goes first at port 1. Taking the link whenever it is free would crowd out slices 2 and 3 (slices 0, 4, 6, 2 and 3 at 4, 3, 1, 4 and 4 invocations offer port 1 1.125 warps per cycle).
+- The link is not work-conserving. A launch picked in cycle c claims port 1's pick in cycle c+2 for the arriving warp, so the launch test looks at what port 1 will want then (see Launch test). A then goes to the link when port 0 has another candidate, and the ports choose among their other sources as in any cycle. Taking the link whenever it is free would crowd out slices 2 and 3 (slices 0, 4, 6, 2 and 3 at 4, 3, 1, 4 and 4 invocations offer port 1 1.125 warps per cycle).
 - Once a warp has waited 4 cycles the ports are oversubscribed, and the slices that send back to back lose their place. A head that has waited 7 cycles goes ahead of every other first departure.
 
 Make-up departures
@@ -156,7 +156,7 @@ A capture register of one entry passes one warp every other cycle, which is exac
 - A capture register with a second entry takes the slice's next warp at any edge after which it holds two warps at most, so a held-back slice hands its next warp over on time and its compactor does not stall. The one-entry registers of slices 0 to 5 take the next warp at the edge on which the head leaves, as before.
 - A slice is behind when its head was not taken, with a further warp behind it, in a cycle in which the choice could take it. Behind is one flop a slice. It is cleared when the slice makes up, when its capture register is empty, and while the slice is above its rate.
 - A behind slice's first departure ranks ahead of every other first departure but a warp that has waited 7 cycles, so that a slice that lost a cycle gets the next one, and no slice waits without bound behind others that keep becoming behind.
-- A make-up departure ranks after every first departure. It takes only a slot that no first departure wants, and a launch on the link goes ahead of a make-up of slice 1 or B on port 1. The ports stay work-conserving for every warp that the top holds, except the warp behind one that went on the link, which leaves two edges after it.
+- A make-up departure ranks after every first departure. It takes only a slot that no first departure wants, and stays beside a launch on either port. The ports stay work-conserving for every warp that the top holds, except the warp behind one that went on the link, which leaves two edges after it.
 - A slice above its rate (slice 0 at six invocations a quad) never becomes behind. The top counts two for each warp that it takes from a slice and one for each quad that the slice pops, down to zero and up to 15. The count stays near zero at four invocations a quad, falls at fewer and climbs at more, and a count of 8 or more marks the slice as above its rate. A count of quads in the slice's FIFO does not tell the two apart, because a slice at four that has lost quads holds as many as one at six.
 - A slice whose last warp went on the link does not make up, and a make-up never goes on the link. The next warp then leaves two edges after the launch at the earliest and is on port 0 in the cycle in which the link's warp is on port 1.
 
@@ -164,9 +164,25 @@ A make-up warp is on its port in the cycle after edge t+1 for a handover at edge
 
 Second entries in more capture registers meet more loads in the load harness (18 draws below 0.97 of 3,000 with slices 4 to 7 against 24 with slices 6 and 7, ``runs/dispatch_harness.rst``), but the entries of slices 0 to 5 fill the bins under those slices and the channel above the south arm, where the streams to both ports pass: global routing went 20,500 tracks over its reserve with all eight and about 9,500 with slices 4 to 7, and neither closed setup. Slices 6 and 7 stand in the north row, whose channels had room. Their second entries are clock-gated, and each head loads from the slice or from the second entry through a select of 400 bits, driven by a copy of the second entry's valid flop that stands with the selects.
 
-The first and second candidates of each port, and port 0's candidate in place of A for each possible pick of port 1, are found side by side from the comparisons, so that the choice is about 20 gates deep.
+The first and second candidates of each port are found side by side from the comparisons, so that the choice is about 20 gates deep. The launch test reads only flops and the pairs' candidates, so A leaves port 0's candidates before the ports' comparison starts (see Launch test).
 
 Each port has an output and a skid register. A pick is registered only if its port will hold a free register at the next edge, which ``disp0_ready`` and ``disp1_ready`` decide in the same cycle on a short path outside the choice (ready, the output and skid valid flops, the registered pick, then an AND at each pick flop and capture ready flop). The ready inputs arrive 460 ps into the cycle, which leaves 404 ps for that AND and up to about 300 um of wire from the ready pins to the pick and ready flops at the foot of the channel between slices 1 and 2.
+
+Launch test
+^^^^^^^^^^^
+
+A launch picked in cycle c takes the warp at edge c+2 and claims port 1's pick in cycle c+2, so the warp that port 1 would have picked in that cycle waits a cycle. The test therefore asks whether port 1 will want that edge for a first departure, from the flops that the choice reads in cycle c:
+
+- A waiting first departure of slice 2 or 3 stops a launch. It may still wait in cycle c+2 when port 1 takes another warp first, and a slice at four invocations a quad whose head port 1 takes in cycle c has its next warp standing in cycle c+2.
+- A warp that slice 2 or 3 offered at the last edge and that its full capture register did not take stops a launch, since that warp goes in when the head leaves and stands by cycle c+2. Slices 2 and 3 have one entry, and a slice at four hands its next warp over at the edge at which its head leaves, so this flop is set only for a slice that was held back.
+- A waiting first departure of pair B (slice 5 or 7) stops a launch, since the pair's other slice often stands as soon as it leaves.
+- A waiting first departure of slice 1 stops a launch only when slice 1 offered a further warp at the last edge that was not taken. Otherwise it is picked in cycle c or c+1 on either port and has nothing standing in cycle c+2.
+- In a cycle that the link's last warp claims, port 1 picks nothing else, and its waiting first departures are picked in the next cycle, so they do not stop a launch. The warps offered behind the heads of slices 2 and 3 still do, so launches in claimed cycles cannot take every other cycle of port 1 from them.
+- The launched slice's next warp cannot make up. It leaves two edges after the launched warp at the earliest and is on port 0 in the cycle in which the link's warp is on port 1.
+
+The test of the earlier freeze stopped a launch on any waiting first departure of port 1 in cycle c. With slices 0 and 6 at four, slice 2 at four and slice 1 at two, port 1 is full with slice 2, slice 1 and a quarter of a warp a cycle from the link. There that test stopped the launch in the cycle in which slice 1 left, and the next launch came in a cycle with nothing to claim, so port 1 was idle once in 12 cycles and slices 0 and 6 fell to 0.92 quads a cycle (review item L2). A launch now leaves A out of port 0's candidates in that cycle, so port 0 and port 1 resolve slice 1 and B between them as in any cycle, and port 1 keeps every pick beside a launch.
+
+The wait bounds do not change. A claim delays one warp of port 1 by one cycle, as before, and launches are at most every other cycle.
 
 Order
 ~~~~~
