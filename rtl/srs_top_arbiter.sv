@@ -172,17 +172,22 @@ module srs_top_arbiter (
     return result;
   endfunction
 
-  // PORTS
+  // PORTS AND LINK
   // Port 0 reaches slice 0, pair 4/6, slice 1 and pair 5/7, port 1 slice 1, pair
   // 5/7, slices 2 and 3. A warp that arrives on the link goes first at port 1.
   // Where slice 1 or pair 5/7 comes first at both ports, it takes the port whose
   // next candidate comes later, so that both ports stay busy.
   localparam logic [5:0] PORT0_SOURCES = 6'b001111;
   localparam logic [5:0] PORT1_SOURCES = 6'b111100;
+  localparam logic [5:0] PORT1_ONLY = 6'b110000;
 
   logic       claim;
   logic [5:0] valid0;
   logic [5:0] valid1;
+  logic [5:0] rest0;                // port 0's sources but A
+  logic [5:0] wanted_later;         // sources whose waiting head stops a launch
+  logic       link_open;
+  logic       launch_pick;
   logic [5:0] best0;
   logic [5:0] best1;
   logic [5:0] other0;
@@ -193,11 +198,26 @@ module srs_top_arbiter (
 
   assign arrive = port1_pick[4];
   assign claim = link_full && !arrive;
-  assign valid0 = source_valid & PORT0_SOURCES;
   assign valid1 = claim ? '0 : source_valid & PORT1_SOURCES;
-  assign best0 = first_of(valid0, precedes);
+
+  // A launch claims port 1's pick two cycles later, so its test looks at what port 1 will
+  // want then. A waiting head of slice 2 or 3 or of pair 5/7 still does, or its slice or
+  // the pair's other slice stands again by then, and so does a warp refused to slice 2 or
+  // 3 at the last edge. A waiting head of slice 1 leaves now or in the next cycle on either
+  // port, and stops a launch only with a further warp behind it. Pair 4/6 goes to the link
+  // whenever it is open and port 0 has another candidate, and the ports choose among the rest.
+  assign wanted_later = PORT1_ONLY | {2'b00, 1'b1, backlog[1], 2'b00};
+  assign link_open = !launch && (valid1 & source_first & wanted_later) == '0 && !backlog[2] && !backlog[3] &&
+                     (candidate_6 ? standing[6] : standing[4]) && source_valid[PAIR_A];
+  assign valid0 = source_valid & PORT0_SOURCES;
+  assign rest0 = valid0 & ~(6'(1) << PAIR_A);
+  assign launch_pick = link_open && rest0 != '0;
+
+  // Port 0's candidates are found with and without A beside the launch test, which
+  // then only selects them.
+  assign best0 = launch_pick ? first_of(rest0, precedes) : first_of(valid0, precedes);
   assign best1 = first_of(valid1, precedes);
-  assign other0 = second_of(valid0, precedes);
+  assign other0 = launch_pick ? second_of(rest0, precedes) : second_of(valid0, precedes);
   assign other1 = second_of(valid1, precedes);
 
   always_comb begin
@@ -225,29 +245,6 @@ module srs_top_arbiter (
     end
   end
 
-  // LINK
-  // A launch claims port 1 two cycles later, so it is made only in a cycle in which
-  // port 1 has no first departure to take: no slice that it reaches directly waits, or
-  // it takes a warp off the link. Pair 4/6 then takes port 0 when nothing else would,
-  // and otherwise the link. Port 1 then keeps only a make-up of slice 2 or 3, which
-  // port 0 cannot take, so port 0's pick is its first candidate, and the link's
-  // choice is found beside the ports' choice.
-  localparam logic [5:0] PORT1_ONLY = 6'b110000;
-  logic       link_open;
-  logic [5:0] instead0;
-  logic       to_link;
-  logic [5:0] final0;
-  logic [5:0] final1;
-  logic       launch_pick;
-
-  assign link_open = !launch && (valid1 & source_first) == '0 && (candidate_6 ? standing[6] : standing[4]) &&
-                     source_valid[PAIR_A];
-  assign instead0 = first_of(valid0 & ~(6'(1) << PAIR_A), precedes);
-  assign to_link = link_open && best0[PAIR_A] && instead0 != '0;
-  assign launch_pick = link_open && (!best0[PAIR_A] || instead0 != '0);
-  assign final0 = to_link ? instead0 : pick0;
-  assign final1 = launch_pick ? pick1 & PORT1_ONLY : pick1;
-
   // COMMIT
   // A pick is registered only where its port or the link will have room, which the
   // ports' ready inputs decide late in the cycle, so room enters last, as an AND in
@@ -264,19 +261,19 @@ module srs_top_arbiter (
   logic       pair_a_pick;
   logic       pair_b_pick;
 
-  assign pair_a_pick = final0[PAIR_A] || launch_pick;
-  assign pair_b_pick = final0[PAIR_B] || final1[PAIR_B];
+  assign pair_a_pick = pick0[PAIR_A] || launch_pick;
+  assign pair_b_pick = pick0[PAIR_B] || pick1[PAIR_B];
 
-  assign want0 = {final0[PAIR_B] && candidate_7, final0[PAIR_A] && candidate_6,
-                  final0[PAIR_B] && !candidate_7, final0[PAIR_A] && !candidate_6,
-                  2'b00, final0[S1], final0[S0]};
-  assign want1 = {final1[PAIR_B] && candidate_7, 1'b0, final1[PAIR_B] && !candidate_7, 1'b0,
-                  final1[S3], final1[S2], final1[S1], 1'b0};
+  assign want0 = {pick0[PAIR_B] && candidate_7, pick0[PAIR_A] && candidate_6,
+                  pick0[PAIR_B] && !candidate_7, pick0[PAIR_A] && !candidate_6,
+                  2'b00, pick0[S1], pick0[S0]};
+  assign want1 = {pick1[PAIR_B] && candidate_7, 1'b0, pick1[PAIR_B] && !candidate_7, 1'b0,
+                  pick1[S3], pick1[S2], pick1[S1], 1'b0};
   assign want_link = {1'b0, launch_pick && candidate_6, 1'b0, launch_pick && !candidate_6, 4'b0000};
 
   assign link_room = !link_full || arrive || room[1];
-  assign commit0 = room[0] && final0 != '0;
-  assign commit1 = room[1] && (claim || final1 != '0);
+  assign commit0 = room[0] && pick0 != '0;
+  assign commit1 = room[1] && (claim || pick1 != '0);
   assign commit_link = launch_pick && link_room;
   assign leave_next = (want0 & {8{room[0]}}) | (want1 & {8{room[1]}}) | (want_link & {8{link_room}});
 
@@ -313,8 +310,8 @@ module srs_top_arbiter (
       any_waiting <= |(standing & urgent);
       behind <= held_valid & ~above_rate & ((behind & ~(makeup & leave_next)) | (standing & backlog & ~leave_next));
       turn <= turn + 3'd3;
-      port0_pick <= {4{commit0}} & final0[3:0];
-      port1_pick <= {5{commit1}} & (claim ? 5'b10000 : {1'b0, final1[S3], final1[S2], final1[PAIR_B], final1[S1]});
+      port0_pick <= {4{commit0}} & pick0[3:0];
+      port1_pick <= {5{commit1}} & (claim ? 5'b10000 : {1'b0, pick1[S3], pick1[S2], pick1[PAIR_B], pick1[S1]});
       launch <= commit_link;
       if (pair_a_pick) begin
         turn_6 <= candidate_6;

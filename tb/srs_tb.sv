@@ -1252,6 +1252,42 @@ module srs_tb;
     count = '{1, 1, 1, 1, 4, 4, 2, 2};
     start = '{3, 2, 2, 7, 5, 1, 5, 0};
     staggered_case("heavy_4_and_5_staggered", count, start, 8'hFF, rate);
+
+    // The link must carry every launch that port 1 can take two cycles later. In the first
+    // load it carries half a warp a cycle beside slice 3 at one. In the second, port 1 is
+    // full with slice 2 at four, slice 1 at two and the link, and a launch test that looks
+    // at the current cycle leaves port 1 idle once in 12 cycles and slices 0 and 6 at 0.92.
+    traffic(1'b0);
+    restart();
+    count = '{4, 0, 0, 1, 4, 0, 4, 0};
+    start = '{0, 0, 0, 0, 0, 0, 0, 0};
+    staggered_case("link_with_slice3_at_one", count, start, 8'hFF, rate);
+    traffic(1'b0);
+    restart();
+    count = '{4, 2, 4, 0, 2, 0, 4, 0};
+    start = '{0, 7, 4, 2, 6, 2, 7, 1};
+    staggered_case("column_with_slice1_at_two_launch", count, start, 8'hFF, rate);
+
+    // Slices 2 and 3 at four start late beside the column. A launch made in every cycle
+    // that the link's last warp claims would take every other cycle of port 1 from them.
+    traffic(1'b0);
+    restart();
+    count = '{4, 0, 4, 4, 2, 0, 2, 0};
+    start = '{6, 7, 20, 21, 8, 7, 10, 1};
+    staggered_case("late_2_and_3_beside_launches", count, start, 8'hFF, rate);
+    traffic(1'b0);
+    restart();
+    count = '{4, 4, 0, 0, 4, 0, 4, 0};
+    start = '{0, 1, 0, 0, 2, 0, 3, 0};
+    staggered_case("column_with_slice1_at_four", count, start, 8'hFF, rate);
+
+    // Slices 0 and 6 at four with slices 1 to 4 at two, 16 invocations a cycle. A wait count
+    // of slice 1 that passes four after one cycle holds slice 0 at 0.900 from this start.
+    traffic(1'b0);
+    restart();
+    count = '{4, 2, 2, 2, 2, 0, 4, 0};
+    start = '{9, 3, 2, 2, 0, 9, 7, 1};
+    staggered_case("column_with_four_at_two_staggered", count, start, 8'hFF, rate);
     drain("make-up loads");
   endtask
 

@@ -12,15 +12,15 @@ PINS_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
   tb/srs_tb_pins.sv
 
 # Runs that fail on a miss listed in signoff/pending are named in the log and not run
-# here, so that the others can gate make signoff: the five dispatch runs. PINS_MISSES=
+# here, so that the others can gate make signoff: four of the dispatch runs. PINS_MISSES=
 # runs them all.
 PINS_MISSES := +test=dispatch,+seed=11 +test=dispatch,+seed=23 +test=dispatch,+seed=37 \
-  +test=dispatch,+seed=51 +test=dispatch,+seed=64
+  +test=dispatch,+seed=64
 
 .PHONY: bench-pins-sim bench-pins-gates bench-pins-ci
 
 # CI takes the random run and the make-up cases alone, in under a minute. The dispatch
-# runs, which hold the make-up cases too, fail on listed misses and stay out of CI.
+# runs, which hold the make-up cases too, take minutes each and stay out of CI.
 PINS_CI_RUNS := +test=random,+seed=7 +test=make_up
 
 # $(1) folder, $(2) sources, $(3) the simulator's call, $(4) the runs
@@ -73,7 +73,13 @@ bench-pins-gates: $(SCAN_LVT_MODELS)
 #   that the next warp leaves the edge after its handover (earliest-arrival check);
 # - a capture register of slice 6 or 7 whose head loads the slice's warp even while the
 #   second entry holds one, so that the second entry's warp is lost and the slice's later
-#   warps are left ahead of it (order check at the drain).
+#   warps are left ahead of it (order check at the drain);
+# - the link's launch test of the earlier freeze, which stops a launch on any waiting first
+#   departure of port 1 in the current cycle, so that port 1 idles once in 12 cycles at a
+#   full load of slices 0 and 6 at four, slice 2 at four and slice 1 at two;
+# - the launch test without the warps that slices 2 and 3 hold or offer behind their heads,
+#   so that launches made in the cycles that the link's last warp claims take every other
+#   cycle of port 1 from slices 2 and 3 at four.
 # BENCH_RTL_DIR and BENCH_ARBITER take the RTL and the arbiter from another folder.
 BENCH_RTL_DIR ?= rtl
 BENCH_ARBITER ?= $(BENCH_RTL_DIR)/srs_top_arbiter.sv
@@ -85,13 +91,14 @@ BENCH_CAPTURE = $(BENCH_RTL_DIR)/srs_top_capture.sv
 
 BENCH_BAD := bench-bad-mutant-6 bench-bad-mutant-103 bench-bad-idle bench-bad-stall \
   bench-bad-no-makeup bench-bad-makeup-after-link bench-bad-makeup-mask-swapped bench-bad-link-last \
-  bench-bad-never-aged bench-bad-capture-third bench-bad-capture-head-early bench-bad-capture-second-lost
+  bench-bad-never-aged bench-bad-capture-third bench-bad-capture-head-early bench-bad-capture-second-lost \
+  bench-bad-launch-now bench-bad-launch-offered
 bench-bad-mutant-6: BENCH_EDIT := s/ranked\[slice\] \&\& waited\[slice ^ 2\]/(slice == 6 ? 1'b1 : ranked[slice]) \&\& waited[slice ^ 2]/
 bench-bad-mutant-6: BENCH_RUN := +test=make_up
 bench-bad-mutant-6: BENCH_REASON := heavy_4_and_5_staggered: slice 4 accepts
 bench-bad-mutant-103: BENCH_EDIT := s/: waited\[slice\] + 3'd1;/: (waited[slice] + 3'd1) | (slice == 1 ? 3'b100 : 3'b000);/
 bench-bad-mutant-103: BENCH_RUN := +test=make_up
-bench-bad-mutant-103: BENCH_REASON := column_with_slice1_at_two_staggered: slice 2 accepts
+bench-bad-mutant-103: BENCH_REASON := column_with_four_at_two_staggered: slice [0-7] accepts
 bench-bad-idle: BENCH_EDIT := s/assign valid0 = source_valid \& PORT0_SOURCES;/assign valid0 = source_valid \& PORT0_SOURCES \& ~(6'(1) << S1);/
 bench-bad-idle: BENCH_RUN := +test=light tb/srs_tb_pins.sv +pins
 bench-bad-idle: BENCH_REASON := port 0 idle in cycle [0-9]* while a warp of slice 1
@@ -125,6 +132,14 @@ bench-bad-capture-second-lost: BENCH_EDITED = $(BENCH_CAPTURE)
 bench-bad-capture-second-lost: BENCH_EDIT := s/assign head_in = second_select ? second_data : in_data;/assign head_in = in_data;/
 bench-bad-capture-second-lost: BENCH_RUN := +test=workload
 bench-bad-capture-second-lost: BENCH_REASON := warps of slice [67] left ahead of earlier warps that never left
+
+bench-bad-launch-now: BENCH_EDIT := s/(valid1 \& source_first \& wanted_later) == '0 \&\& !backlog\[2\] \&\& !backlog\[3\] \&\&/(valid1 \& source_first) == '0 \&\&/
+bench-bad-launch-now: BENCH_RUN := +test=make_up
+bench-bad-launch-now: BENCH_REASON := column_with_slice1_at_two_launch: slice [0-7] accepts
+
+bench-bad-launch-offered: BENCH_EDIT := s/ \&\& !backlog\[2\] \&\& !backlog\[3\] \&\&/ \&\&/
+bench-bad-launch-offered: BENCH_RUN := +test=make_up
+bench-bad-launch-offered: BENCH_REASON := late_2_and_3_beside_launches: slice [0-7] accepts
 
 .PHONY: bench-sim-bad $(BENCH_BAD)
 bench-sim-bad: $(BENCH_BAD)
