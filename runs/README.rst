@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that reached a stage worth recording. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, hold at SS unless FF is named. Before the clock tree the clock is ideal and the wires are estimated from placement. Runs s4, s5, s7 to s9, s12, s13, s15, s17, t14, t17, t21, t23, t24, t26, t28, t29, t31, w6 and rt3 give the sign-off command's figures, the others the layout tool's. Placement trials p1 to p6 and grid estimates g1 to g7 are in one table of their record each; the first and best lines stand here. Runs e1 to e4 are quick drop estimates on the placed top, f1 is the flat timing of the top with its eight slices, and sc1 the scan shift simulation of the routed netlists; the sign-off figures of t13 are in ``excerpts/``. Overflow is that of a global route, in tracks beyond the router's 25% reserve.
+One line per run that reached a stage worth recording. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, hold at SS unless FF is named. Before the clock tree the clock is ideal and the wires are estimated from placement. Runs s4, s5, s7 to s9, s12, s13, s15, s17, t14, t17, t21, t23, t24, t26, t28, t29, t31, w6 and rt3 give the sign-off command's figures, the others the layout tool's. Placement trials p1 to p6, grid estimates g1 to g7 and global routes o0 to o17 are in one table of their record each; the first and best lines stand here. Runs e1 to e4 are quick drop estimates on the placed top, f1 is the flat timing of the top with its eight slices, and sc1 the scan shift simulation of the routed netlists; the sign-off figures of t13 are in ``excerpts/``. Overflow is that of a global route, in tracks beyond the router's 25% reserve.
 
 ====  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 Run   Level  Stage reached               WNS (ps)             TNS (ps)  Hold (ps)   Overflow              DRC          Cell area (um2)      Record
@@ -140,6 +140,13 @@ f5    block  flat timing of t31          +16.2                0         +11.2 (F
 sc6   block  scan shift of t31           --                   --        --          --                    --           --                   release_1_2.rst
 rs3   slice  release run, SIGNOFF PASS   --                   --        --          --                    --           --                   release_1_2.rst
 rt3   top    release run, FAIL (open)    +5.0                 0         +10.4 (FF)  6,544 tracks          3 (router)   --                   release_1_2.rst
+o0    top    global route, r11 again     +15.3                0         +15.8       6,544 tracks          --           --                   route_overflow.rst
+o13   top    global route, choice up     +5.0                 0         -18.9       5,284 tracks          --           --                   route_overflow.rst
+o16   top    global route, L2 freeze     +4.5                 0         -8.5 (FF)   7,951 tracks          --           --                   route_overflow.rst
+o17   top    o13's regions, L2 freeze    -106.9               -3,480    -28.1       5,254 tracks          --           --                   route_overflow.rst
+h18   top    RTL of the L2 freeze, s11   --                   --        --          --                    --           --                   launch_test.rst
+h19   top    RTL of the L2 freeze, s23   --                   --        --          --                    --           --                   launch_test.rst
+b8    block  testbench of the L2 freeze  --                   --        --          --                    --           --                   bench.rst
 ====  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 
 The synthesis slacks of s1, m2 and m3 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs s17 and t31 (clean-checkout run r11). ``excerpts/`` keeps the verdict lines of the sign-off runs.

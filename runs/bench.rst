@@ -185,3 +185,39 @@ second entry's warp overwritten                    workload        ``341 warps o
 The earliest-arrival and cross-port order checks have each now failed on a bad input. The choice's own bench (``make arbiter-sim``, model slices) takes the new rules too, and its four bad inputs fail on four new loads inside the requirement (slices 2 and 3 at four with slice 1 at three; the column at nine invocations with slice 6 at three, with slices 4 and 6 at four, and with slice 7 at four).
 
 Weaknesses: the pins show a warp's departure only as a range while a port's skid register holds a warp, so the held, order and link checks are lenient there, and the idle-port and make-up checks judge only while both ports were ready for two cycles around the judged cycle; the column phases' bar (port 0 busy in every cycle) is stricter than the specification's work conservation, whose check passes in those phases; each staggered case was found on one start and may stop separating its bad input if the RTL changes; the bench was run in Verilator only through the sign-off's bench check (``make ci-function-top``), and on the netlists only through ``make bench-pins-gates`` of the release run.
+
+Launch test of the link (run b8)
+--------------------------------
+
+Run b8 is ``make bench-pins-sim PINS_MISSES=`` on the RTL of the L2 freeze (the plan, Launch test), every run with the pins watched. workload, light, two_inv, sixteen, regs, power, random (seed 7), make_up and now the dispatch run at seed 51 pass. The other four dispatch runs fail only in random phases that are inside the limits on average and in the column phases, both of which go above 16 invocations in some cycles. Seed 37 stops after its fifth failure, before its named cases, so its column below comes from the same run with ``+max_errors=1000000``.
+
+==================================  ============  ============  ============  ============  ============
+Case                                Seed 11       Seed 23       Seed 37       Seed 51       Seed 64
+==================================  ============  ============  ============  ============  ============
+random phases 0 to 3 (lowest)       0.995         1.000         1.000         1.000         1.000
+random phases 4 to 7 (lowest)       0.988         0.978         0.960         0.980         0.930
+column phases, port 0 busy          388-398       386-400       394-399       400           400
+heavy_4_and_5                       1.000         1.000         1.000         1.000         1.000
+heavy_6_and_7                       1.000         1.000         1.000         1.000         1.000
+slices_3_and_4_at_four              1.000         1.000         1.000         1.000         1.000
+full_load phases (lowest)           0.993         0.995         0.998         0.985         1.000
+staggered and link cases (lowest)   1.000         1.000         1.000         1.000         1.000
+slice0_at_six: slice 0, others      0.667, 1.000  0.667, 1.000  0.667, 1.000  0.667, 1.000  0.667, 1.000
+make-ups                            517           555           416           619           543
+worst wait, handover / as oldest    19 / 12       14 / 11       14 / 11       19 / 12       14 / 11
+G1: launches followed               32            30            31            38            41
+==================================  ============  ============  ============  ============  ============
+
+Seed 11 fails its three column phases (port 0 idle in 12, 2 and 3 of 400 cycles), seed 23 column phase 1 (14), seed 37 random phases 6 and 7 (slices 6 and 4 at 0.965 and 0.960) and column phases 0 to 2 (1, 6 and 4), and seed 64 random phase 5 (lanes 2-4, 4, 0-3, 0-2, 4, 0-2, 0-2, 0 at 15.5 a cycle on average, slice 4 at 0.930). Against b7, seed 51 passes, seed 23's random phase 4 passes, seed 64's random phase 5 now fails (0.990 in b7), and the column phases idle port 0 in 12, 14 and 6 cycles at worst against 14, 7 and 5.
+
+New cases in the make-up run and the dispatch run: ``link_with_slice3_at_one`` (review item L2's load), ``column_with_slice1_at_two_launch`` (the traced L2 case), ``late_2_and_3_beside_launches`` (N1), ``column_with_slice1_at_four`` (N4) and ``column_with_four_at_two_staggered``. The last one was added because mutant 103 of the sign-off's draw (bit 2 of slice 1's wait increment) passed the make-up run on the new RTL: a sweep of 60 random starts of four loads on both found this start, where the mutant holds slice 0 at 0.900 and the RTL passes. The same sweep found two starts at which the RTL itself misses (lanes 4, 2, 2, 2, 2, 0, 4, 0 with slice 0 at 0.915, and 2, 2, 4, 0, 4, 0, 4, 0 with slice 4 at 0.900, both at 15.6 invocations a cycle); they are of the kinds that the load harness counts and are not bench cases.
+
+=================================================  ==============  ==============================================================================
+Bad input (``make bench-sim-bad``)                 Run             First failure
+=================================================  ==============  ==============================================================================
+mutant 103, bit 2 of slice 1's wait increment      make_up         ``column_with_four_at_two_staggered: slice 0 accepts 0.900 quads a cycle``
+the launch test of 6759a8e (``launch-now``)        make_up         ``column_with_slice1_at_two_launch: slice 0 accepts 0.917 quads a cycle``
+no refused warps in the test (``launch-offered``)  make_up         ``late_2_and_3_beside_launches: slice 0 accepts 0.828 quads a cycle``
+=================================================  ==============  ==============================================================================
+
+The other twelve bad inputs fail for their named reasons as before. ``make ci-function-top-within`` passes its coverage and mutant checks on the new RTL.
