@@ -147,6 +147,10 @@ o17   top    o13's regions, L2 freeze    -106.9               -3,480    -28.1   
 h18   top    RTL of the L2 freeze, s11   --                   --        --          --                    --           --                   launch_test.rst
 h19   top    RTL of the L2 freeze, s23   --                   --        --          --                    --           --                   launch_test.rst
 b8    block  testbench of the L2 freeze  --                   --        --          --                    --           --                   bench.rst
+r12   block  make signoff, clean, stop   --                   --        --          --                    --           --                   release_1_3.rst
+rs4   slice  release run, exit 0         --                   --        --          --                    --           --                   release_1_3.rst
+t35   top    routed, L2 freeze           -57.1                -83       +2.0 (FF)   7,503 tracks          --           --                   release_1_3.rst
+t36   top    ECO on t35                  -115.5               -541      +6.1 (FF)   7,503 tracks          --           --                   release_1_3.rst
 ====  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 
 The synthesis slacks of s1, m2 and m3 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs s17 and t31 (clean-checkout run r11). ``excerpts/`` keeps the verdict lines of the sign-off runs.
