@@ -16,7 +16,7 @@ Slice  Origin (um)          Slice  Origin (um)
 
 Behaviour at the ports and registers is defined in the interface specification (*Shading-rate selector interface*). These notes add what the chip needs around it. Where they repeat a rule of the specification, the specification wins.
 
-The block is not signed off. Both levels are laid out from RTL to GDS and judged by the sign-off command in one run from a clean checkout (run r1). The slice passes. The top is open on one miss of the requirements, the load envelope of its dispatch merge (see Dispatch), which also leaves its coverage and mutants unjudged by that run. The figures below are those of run r1 (slice runs s9 and s10, top runs t21 and t22) unless another run is named.
+The block is not signed off. Both levels are laid out from RTL to GDS and judged by the sign-off command in one run from a clean checkout; the last such run that reached its sign-off runs is r11 (release 1.2, on the RTL of commit 6759a8e). The slice passes. The top is open on one miss of the requirements, the load envelope of its dispatch merge (see Dispatch), which also leaves its coverage and mutants unjudged by that run. On the RTL frozen at commit 9f7a4c3 (review item L2) the top does not yet meet setup after routing (-57.1 ps at SS, runs r12 and t35), so no release of that RTL exists. The figures below are those of run r1 (slice runs s9 and s10, top runs t21 and t22) where no later run is named; the clock and timing figures of this section and the list of estimates were not measured again for later layouts.
 
 ``make handoff`` collects the views of both levels in ``build/handoff/srs_top`` and ``build/handoff/srs_slice``, with a ``SHA256SUMS`` list:
 
