@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that reached a stage worth recording. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, hold at SS unless FF is named. Before the clock tree the clock is ideal and the wires are estimated from placement. Runs s4, s5, s7 to s9, s12, s13, s15, s17, t14, t17, t21, t23, t24, t26, t28, t29, t31, w6 and rt3 give the sign-off command's figures, the others the layout tool's. Placement trials p1 to p6, grid estimates g1 to g7 and global routes o0 to o17 are in one table of their record each; the first and best lines stand here. Runs e1 to e4 are quick drop estimates on the placed top, f1 is the flat timing of the top with its eight slices, and sc1 the scan shift simulation of the routed netlists; the sign-off figures of t13 are in ``excerpts/``. Overflow is that of a global route, in tracks beyond the router's 25% reserve.
+One line per run that reached a stage worth recording. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, hold at SS unless FF is named. Before the clock tree the clock is ideal and the wires are estimated from placement. Runs s4, s5, s7 to s9, s12, s13, s15, s17, t14, t17, t21, t23, t24, t26, t28, t29, t31, w6 and rt3 give the sign-off command's figures, the others the layout tool's. Placement trials p1 to p6, grid estimates g1 to g7 and global routes o0 to o18 are in one table of their record each; the first and best lines stand here. Runs e1 to e4 are quick drop estimates on the placed top, f1 is the flat timing of the top with its eight slices, and sc1 the scan shift simulation of the routed netlists; the sign-off figures of t13 are in ``excerpts/``. Overflow is that of a global route, in tracks beyond the router's 25% reserve.
 
 ====  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 Run   Level  Stage reached               WNS (ps)             TNS (ps)  Hold (ps)   Overflow              DRC          Cell area (um2)      Record
@@ -144,6 +144,7 @@ o0    top    global route, r11 again     +15.3                0         +15.8   
 o13   top    global route, choice up     +5.0                 0         -18.9       5,284 tracks          --           --                   route_overflow.rst
 o16   top    global route, L2 freeze     +4.5                 0         -8.5 (FF)   7,951 tracks          --           --                   route_overflow.rst
 o17   top    o13's regions, L2 freeze    -106.9               -3,480    -28.1       5,254 tracks          --           --                   route_overflow.rst
+o18   top    o4's regions, L2 freeze     -85.4                -315      -1.9 (FF)   6,226 tracks          --           --                   route_overflow.rst
 h18   top    RTL of the L2 freeze, s11   --                   --        --          --                    --           --                   launch_test.rst
 h19   top    RTL of the L2 freeze, s23   --                   --        --          --                    --           --                   launch_test.rst
 b8    block  testbench of the L2 freeze  --                   --        --          --                    --           --                   bench.rst

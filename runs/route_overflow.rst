@@ -110,7 +110,10 @@ Run    Regions                               Before  After   Router  Setup SS   
 =====  ====================================  ======  ======  ======  =================  =======  =======
 o16    release 1.2's (the flow's)            5,991   7,503   7,951   +4.5               +10.2    -8.5
 o17    o13's                                 5,042   5,239   5,254   -106.9             -28.1    -15.6
+o18    o4's                                  3,842   5,807   6,226   -85.4              +21.1    -1.9
 =====  ====================================  ======  ======  ======  =================  =======  =======
+
+o18 was run later, at eight threads in a build of its own from the slice and synthesis of run t35, with o4's regions (the corner's box above the channel over the south arm and the choice in the three channel heights above the south channel, the rate counts left in the corner). Before repair it is the lowest of all these runs, 3,842 tracks, but setup misses at 18 ends after repair, worst -85.4 ps from the power sequencer's ``clamp_open`` in the corner to slice 6's ``second_valid``, so the repair adds about 2,000 tracks and it ends at 5,807. It was not routed further.
 
 o17 keeps o13's gain in tracks, but its worst path is now the choice's own, from the leave flop of slice 6 through the pairs' candidates, the launch test and the ports' candidates to the behind flag of slice 7, 924 ps of logic against 864 ps of cycle left after uncertainty. With the choice four channel heights tall and the rate counts in it, the choice's flops stand further apart, and that path does not fit. The flow therefore keeps release 1.2's regions for the L2 freeze (o16 is the global route of the release candidate), and o13's regions stay in this record. What limits the figure from here is the choice's depth: the regions that take the overflow back to r10's level spread the choice, whose longest path then misses setup, and the repair on the global routes adds 1,500 tracks or more whenever setup misses before it.
 
