@@ -481,8 +481,8 @@ The change for L2 was reviewed from the requirements and the changed plan alone,
    * - N7
      - The interface's rule is worded in internal cycles and cannot be checked at the pins.
      - medium
-     - Reworded in edges at the slices' pins and the ports. No check of it at the pins is written; the bench judges it by its cases' rates only.
-     - Open as a pin check.
+     - Reworded in edges at the slices' pins and the ports. The bench's launch check on the pins judges each warp on the link by the edge two before its launch (edge t). No warp of slice 2 or 3 may have been refused at edge t, and unless the link's previous warp went onto port 1 at the launch edge, no oldest warp of slice 2, 3, 5 or 7 may have waited at edge t, nor one of slice 1 with its next warp refused. It runs on every run of ``make bench-pins-sim`` and on the make-up run of ``make bench-pins-ci``, and fails on the bad inputs ``launch-now-pins`` and ``launch-offered-pins`` (a warp of slice 2 refused), ``launch-no-heads-pins`` and ``launch-no-slice1-pins``.
+     - Closed. A launch is not judged when either port's ready was low from edge t-2 to the warp's cycle on port 1, because the stall leaves the other warps' departures open (25 of 78 launches in the random run, 67 of 5,067 in the dispatch run at seed 51).
    * - N8
      - The plan names slice 1 or B where the interface names slices 1, 5 or 7, and repeats the rule on the launched slice's next warp.
      - low

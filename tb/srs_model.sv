@@ -218,6 +218,7 @@ package srs_model;
   } pin_warp_t;
 
   pin_warp_t pin_handovers [$];
+  pin_warp_t pin_refusals [$];      // offered with ready low, so still in the slice
   int        pin_watchers = 0;
 
   // Slice number from an instance path: the last number in it.

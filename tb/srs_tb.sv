@@ -206,8 +206,8 @@ module srs_tb;
 
   task automatic finish_run(bit complete);
     if (scoreboard.pins_on)
-      $display("dispatch pins: %0d handovers, %0d make-ups, worst wait %0d cycles from a handover, limit %0d, and %0d as the slice's oldest, limit %0d (%0d on the link), both ports ready",
-               scoreboard.handovers, scoreboard.make_ups, scoreboard.run_worst_wait, WARP_WITHIN,
+      $display("dispatch pins: %0d handovers, %0d make-ups, %0d launches judged, worst wait %0d cycles from a handover, limit %0d, and %0d as the slice's oldest, limit %0d (%0d on the link), both ports ready",
+               scoreboard.handovers, scoreboard.make_ups, scoreboard.launches_judged, scoreboard.run_worst_wait, WARP_WITHIN,
                scoreboard.run_worst_oldest_wait, SEND_WITHIN, scoreboard.run_worst_link_wait);
     else
       $display("dispatch pins: not watched");

@@ -17,10 +17,12 @@ module srs_tb_pins
   end
 
   // Sampled between edges, so that the slice's own clock gate and the top's ready flops
-  // have settled. A warp seen here is handed over at the next edge.
+  // have settled. A warp seen here is handed over at the next edge, or refused at it.
   always @(negedge gclk)
     if (warp_valid === 1'b1 && warp_ready === 1'b1)
       pin_handovers.push_back('{warp_data, slice});
+    else if (warp_valid === 1'b1 && warp_ready === 1'b0)
+      pin_refusals.push_back('{warp_data, slice});
 
 endmodule
 

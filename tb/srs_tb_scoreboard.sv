@@ -31,6 +31,7 @@ module srs_tb_scoreboard
   localparam real NEVER       = 1.0e15;
   localparam int  STATUS_AGE  = 40;
   localparam int  STATUS_LAG  = 4;    // allowance for the block's own sensing delay
+  localparam int  LAUNCH_STOPS [5] = '{1, 2, 3, 5, 7};   // slices whose waiting warp stops a launch
 
   // drop log states
   localparam byte DROPPED      = 1;
@@ -136,6 +137,7 @@ module srs_tb_scoreboard
   bit [7:0] waiting_log [$];         // by cycle, bit i for slice i, see longest_wait
 
   bit [1:0] ready_log [$];           // by cycle, {disp1_ready, disp0_ready}
+  bit [7:0] refused_log [$];         // by edge, bit i for a warp of slice i offered and not taken
   int       link_cycle;              // last cycle in which port 1 took a warp of the link
   int       nonempty_edge;           // last edge at which a port surely held a warp
 
@@ -158,6 +160,7 @@ module srs_tb_scoreboard
   int      link_launches;            // warps of slices 4 and 6 taken from the link, both ports ready
   int      link_followed;            // ... with the slice's next warp on port 0 by the same cycle
   int      link_overtaken;           // ... with the slice's next warp on port 0 a cycle earlier
+  int      launches_judged;          // warps on the link judged against the launch rule
   int      worst_wait;               // handover to the port, since the bench last cleared it
   int      run_worst_wait;           // the same over the whole run
   int      worst_oldest_wait;        // from the edge at which the warp became its slice's oldest
@@ -236,6 +239,7 @@ module srs_tb_scoreboard
     waiting_log.push_back(8'h00);
     ready_log.push_back(2'b11);
     valid_log.push_back(2'b00);
+    refused_log.push_back(8'h00);
     link_cycle    = -10;
     nonempty_edge = -100;
     handovers     = 0;
@@ -244,6 +248,7 @@ module srs_tb_scoreboard
     link_launches  = 0;
     link_followed  = 0;
     link_overtaken = 0;
+    launches_judged = 0;
     worst_wait     = 0;
     run_worst_wait = 0;
     worst_oldest_wait     = 0;
@@ -1152,6 +1157,76 @@ module srs_tb_scoreboard
       make_ups++;
   endfunction
 
+  // LINK LAUNCHES
+
+  // The slice's oldest warp at edge at that does not leave at edge at + 1, -1 for none. A
+  // departure that a stalled port leaves open does not count.
+  function automatic int waiting_at(int slice, int at);
+    int previous;
+    int earliest;
+    int latest;
+    foreach (handed[k])
+      if (handed[k].slice == slice && handed[k].at <= at) begin
+        if (handed[k].shown >= 0) begin
+          departure(handed[k], earliest, latest);
+          if (earliest < at + 2)
+            continue;
+        end
+        previous = previous_handed(k);
+        if (previous >= 0) begin
+          if (handed[previous].shown < 0)
+            continue;
+          departure(handed[previous], earliest, latest);
+          if (latest > at)
+            continue;
+        end
+        return k;
+      end
+    return -1;
+  endfunction
+
+  // True when a warp of the link went onto port 1 at the edge.
+  function automatic bit link_onto(int at);
+    foreach (handed[k])
+      if (handed[k].shown == at + 1 && on_link(handed[k].slice, handed[k].port))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A launch at edge t + 2 is judged by the pins at edge t. Only launches with both ports
+  // ready from edge t - 2 are judged, because a stall leaves the other warps' departures open.
+  function automatic void check_launch(int k);
+    int    launch;
+    int    at;
+    int    waiting;
+    string reason;
+    launch = handed[k].shown - 1 - LINK_EXTRA;
+    at     = launch - 2;
+    if (at < 3 || !both_ready(at - 2, cycle))
+      return;
+    launches_judged++;
+
+    // refused warps of slices 2 and 3
+    reason = "";
+    for (int s = 2; s <= 3 && reason == ""; s++)
+      if (refused_log[at][s])
+        reason = $sformatf("slice %0d offered a warp at edge %0d that the top did not take", s, at);
+
+    // waiting warps, unless the link's previous warp claims port 1
+    if (reason == "" && !link_onto(launch))
+      foreach (LAUNCH_STOPS[j]) begin
+        waiting = waiting_at(LAUNCH_STOPS[j], at);
+        if (reason == "" && waiting >= 0 && (LAUNCH_STOPS[j] != 1 || refused_log[at][1]))
+          reason = $sformatf("a warp of slice %0d, handed over in cycle %0d, waited at edge %0d as its slice's oldest%s, and no warp of the link went onto port 1 at edge %0d",
+                             LAUNCH_STOPS[j], handed[waiting].at, at,
+                             LAUNCH_STOPS[j] == 1 ? " with a later warp refused" : "", launch);
+      end
+
+    if (reason != "")
+      fail($sformatf("slice %0d: a warp went on the link at edge %0d (on port 1 in cycle %0d) although %s",
+                     handed[k].slice, launch, handed[k].shown, reason));
+  endfunction
+
   // WAIT BOUNDS
 
   function automatic void check_waits(int k, int port);
@@ -1232,6 +1307,8 @@ module srs_tb_scoreboard
                        slice, p, cycle, wait_cycles, earliest,
                        (wait_cycles == earliest - 1) ? made_up_text(k) : ""));
       check_waits(k, p);
+      if (on_link(slice, p))
+        check_launch(k);
 
       // the slice's neighbours in handover order
       older = previous_handed(k);
@@ -1338,7 +1415,9 @@ module srs_tb_scoreboard
     logic [1:0] ready;
     logic [399:0] data [2];
     bit [7:0] waiting;
+    bit [7:0] refused;
     int       warps_before [LANES];
+    int       slice;
 
     cycle++;
     cycle_time[cycle % 1024] = $realtime;
@@ -1350,6 +1429,17 @@ module srs_tb_scoreboard
     waiting_log.push_back(waiting);
     ready_log.push_back({disp1_ready, disp0_ready});
     valid_log.push_back({disp1_valid, disp0_valid});
+
+    // warps refused at the slices' pins
+    refused = '0;
+    foreach (pin_refusals[k]) begin
+      slice = pin_refusals[k].slice;
+      if (slice < 0 || slice >= LANES)
+        slice = record_slice(pin_refusals[k].data[49:0]);
+      refused[slice] = 1'b1;
+    end
+    refused_log.push_back(refused);
+    pin_refusals.delete();
 
     if (!rst_n) begin
       link_cycle    = -10;

@@ -79,7 +79,13 @@ bench-pins-gates: $(SCAN_LVT_MODELS)
 #   full load of slices 0 and 6 at four, slice 2 at four and slice 1 at two;
 # - the launch test without the warps that slices 2 and 3 hold or offer behind their heads,
 #   so that launches made in the cycles that the link's last warp claims take every other
-#   cycle of port 1 from slices 2 and 3 at four.
+#   cycle of port 1 from slices 2 and 3 at four;
+# - the same two launch tests in the make-up run with the pins, where a warp goes on the
+#   link two edges after a warp of slice 2 or 3 was refused (launch check on the pins);
+# - the launch test without the waiting first departures, so that a warp goes on the link
+#   while a warp of slice 2, 3, 5 or 7 waits as its slice's oldest (launch check);
+# - the launch test without slice 1, so that in the dispatch run at seed 51 a warp goes on
+#   the link while slice 1's oldest warp waits with its next warp refused (launch check).
 # BENCH_RTL_DIR and BENCH_ARBITER take the RTL and the arbiter from another folder.
 BENCH_RTL_DIR ?= rtl
 BENCH_ARBITER ?= $(BENCH_RTL_DIR)/srs_top_arbiter.sv
@@ -92,7 +98,8 @@ BENCH_CAPTURE = $(BENCH_RTL_DIR)/srs_top_capture.sv
 BENCH_BAD := bench-bad-mutant-6 bench-bad-mutant-103 bench-bad-idle bench-bad-stall \
   bench-bad-no-makeup bench-bad-makeup-after-link bench-bad-makeup-mask-swapped bench-bad-link-last \
   bench-bad-never-aged bench-bad-capture-third bench-bad-capture-head-early bench-bad-capture-second-lost \
-  bench-bad-launch-now bench-bad-launch-offered
+  bench-bad-launch-now bench-bad-launch-offered bench-bad-launch-now-pins bench-bad-launch-offered-pins \
+  bench-bad-launch-no-heads-pins bench-bad-launch-no-slice1-pins
 bench-bad-mutant-6: BENCH_EDIT := s/ranked\[slice\] \&\& waited\[slice ^ 2\]/(slice == 6 ? 1'b1 : ranked[slice]) \&\& waited[slice ^ 2]/
 bench-bad-mutant-6: BENCH_RUN := +test=make_up
 bench-bad-mutant-6: BENCH_REASON := heavy_4_and_5_staggered: slice 4 accepts
@@ -140,6 +147,22 @@ bench-bad-launch-now: BENCH_REASON := column_with_slice1_at_two_launch: slice [0
 bench-bad-launch-offered: BENCH_EDIT := s/ \&\& !backlog\[2\] \&\& !backlog\[3\] \&\&/ \&\&/
 bench-bad-launch-offered: BENCH_RUN := +test=make_up
 bench-bad-launch-offered: BENCH_REASON := late_2_and_3_beside_launches: slice [0-7] accepts
+
+bench-bad-launch-now-pins: BENCH_EDIT := s/(valid1 \& source_first \& wanted_later) == '0 \&\& !backlog\[2\] \&\& !backlog\[3\] \&\&/(valid1 \& source_first) == '0 \&\&/
+bench-bad-launch-now-pins: BENCH_RUN := +test=make_up tb/srs_tb_pins.sv +pins
+bench-bad-launch-now-pins: BENCH_REASON := slice [46]: a warp went on the link at edge [0-9]* (on port 1 in cycle [0-9]*) although slice [23] offered a warp
+
+bench-bad-launch-offered-pins: BENCH_EDIT := s/ \&\& !backlog\[2\] \&\& !backlog\[3\] \&\&/ \&\&/
+bench-bad-launch-offered-pins: BENCH_RUN := +test=make_up tb/srs_tb_pins.sv +pins
+bench-bad-launch-offered-pins: BENCH_REASON := slice [46]: a warp went on the link at edge [0-9]* (on port 1 in cycle [0-9]*) although slice [23] offered a warp
+
+bench-bad-launch-no-heads-pins: BENCH_EDIT := s/(valid1 \& source_first \& wanted_later) == '0 \&\& //
+bench-bad-launch-no-heads-pins: BENCH_RUN := +test=make_up tb/srs_tb_pins.sv +pins
+bench-bad-launch-no-heads-pins: BENCH_REASON := slice [46]: a warp went on the link at edge [0-9]* (on port 1 in cycle [0-9]*) although a warp of slice [2357], handed over
+
+bench-bad-launch-no-slice1-pins: BENCH_EDIT := s/(valid1 \& source_first \& wanted_later) == '0/(valid1 \& source_first \& wanted_later \& ~(6'(1) << S1)) == '0/
+bench-bad-launch-no-slice1-pins: BENCH_RUN := +test=dispatch +seed=51 tb/srs_tb_pins.sv +pins
+bench-bad-launch-no-slice1-pins: BENCH_REASON := although a warp of slice 1, handed over in cycle [0-9]*, waited at edge [0-9]* as its slice.s oldest with a later warp refused
 
 .PHONY: bench-sim-bad $(BENCH_BAD)
 bench-sim-bad: $(BENCH_BAD)
