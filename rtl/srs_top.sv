@@ -128,7 +128,7 @@ module srs_top (
   // POWER SEQUENCER
   logic accept;
   logic flush;
-  logic [7:0] clamp_open;
+  logic clamp_open;
   logic slice_rst_n;
   logic clock_enable;
   logic drained;
@@ -216,7 +216,7 @@ module srs_top (
   assign status_live = {drop_count, accept, framing_error, order_error};
 
   // SLICES AND CLAMPS
-  logic [7:0]          clamp_enable;
+  logic                clamp_enable;
   logic                slice_reset_n;
   logic [7:0]          warp_ready;
   logic [7:0]          pop;
@@ -226,9 +226,7 @@ module srs_top (
   logic [7:0]          above_rate;
   logic [7:0]          warp_taken;
 
-  // Each slice's clamps take their own copy of the enable, placed beside them: one
-  // flop in the corner reached the far slices' clamps too late for their capture registers.
-  assign clamp_enable = clamp_open | {8{test_mode}};
+  assign clamp_enable = clamp_open | test_mode;
   // The slices also enter reset with the reset pin, through the synchroniser's
   // asynchronous stage, so they never run on the sequencer's state before it is reset.
   assign slice_reset_n = (slice_rst_n & gclk_rst_async_n) | test_mode;
@@ -237,10 +235,10 @@ module srs_top (
   // Checked only once both reset stages have released, so that a random start
   // before the first reset trips nothing.
   ack_only_when_off: assert property (@(posedge gclk) disable iff (gclk_rst_async_n !== 1'b1 || gclk_rst_n !== 1'b1)
-    pwr_off_ack |-> clamp_open == '0 && !accept);
+    pwr_off_ack |-> !clamp_open && !accept);
 
   accept_with_clamps: assert property (@(posedge gclk) disable iff (gclk_rst_async_n !== 1'b1 || gclk_rst_n !== 1'b1)
-    accept |-> clamp_open == '1 && slice_rst_n && clock_enable);
+    accept |-> clamp_open && slice_rst_n && clock_enable);
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
     logic                   raw_pop;
@@ -277,7 +275,7 @@ module srs_top (
 
     srs_clamp #(.WIDTH(CLAMP_WIDTH)) u_clamp (
       .data_in  (raw_outputs),
-      .enable   (clamp_enable[slice]),
+      .enable   (clamp_enable),
       .data_out (clamped_outputs)
     );
 

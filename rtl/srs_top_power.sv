@@ -7,7 +7,7 @@ module srs_top_power (
   input  logic drained,
   output logic accept,
   output logic flush,
-  output logic [7:0] clamp_open,   // a copy for each slice's clamps
+  output logic clamp_open,
   output logic slice_rst_n,
   output logic clock_enable,
   output logic pwr_off_ack
@@ -42,7 +42,7 @@ module srs_top_power (
       count <= 3'd0;
       accept <= 1'b0;
       flush <= 1'b0;
-      clamp_open <= '0;
+      clamp_open <= 1'b0;
       slice_rst_n <= 1'b0;
       clock_enable <= 1'b0;
       pwr_off_ack <= 1'b1;
@@ -78,7 +78,7 @@ module srs_top_power (
             slice_rst_n <= 1'b0;
           end else if (count == 3'd1 && draw_state_loaded) begin
             state <= RUN;
-            clamp_open <= '1;
+            clamp_open <= 1'b1;
             accept <= 1'b1;
             pwr_off_ack <= 1'b0;
           end else if (count != 3'd1) begin
@@ -103,7 +103,7 @@ module srs_top_power (
             count <= 3'd0;
           end else if (count == 3'd3) begin
             state <= CLOSE;
-            clamp_open <= '0;
+            clamp_open <= 1'b0;
           end else begin
             count <= count + 3'd1;
           end

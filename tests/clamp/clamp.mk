@@ -17,7 +17,7 @@ clamp-bad-open-bit: CLAMP_FAULT_EDIT := s/\.B (enable)/.B (bit_index == 1 ? 1'b1
 
 # Clamps opened with the slice clock, before the slice reset has acted
 clamp-bad-wake-open: CLAMP_FAULT_FILE := srs_top_power.sv
-clamp-bad-wake-open: CLAMP_FAULT_EDIT := s/clock_enable <= 1'b1;/& clamp_open <= '1;/
+clamp-bad-wake-open: CLAMP_FAULT_EDIT := s/clock_enable <= 1'b1;/& clamp_open <= 1'b1;/
 
 # The copy's sources are globbed by the shell, because make expands the recipe
 # before the copy exists.
