@@ -11,12 +11,62 @@ apply_tool_settings
 read_spef $top_dir/routed.spef
 report_corner_timing eco_before
 
+# FIGURES OF A DATABASE
+# Worst setup at SS in the functional mode, worst hold at both corners in both
+# modes, and the electrical misses, on the parasitics read last.
+proc eco_figures {} {
+  set figures [dict create setup [worst_slack -corner slow -max]]
+  foreach mode {func shift} {
+    if {$mode eq "shift"} {
+      read_shift_constraints
+    }
+    foreach corner {slow fast} {
+      dict set figures hold_${mode}_$corner [worst_slack -corner $corner -min]
+    }
+  }
+  read_sdc $::sdc
+  set electrical 0
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  foreach line [split $report "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      incr electrical
+    }
+  }
+  dict set figures electrical $electrical
+  return $figures
+}
+
+proc show_figures {name figures} {
+  puts [format "eco %s: setup SS %.1f ps, hold func SS %.1f FF %.1f, shift SS %.1f FF %.1f ps, %d electrical misses" \
+    $name [dict get $figures setup] [dict get $figures hold_func_slow] [dict get $figures hold_func_fast] \
+    [dict get $figures hold_shift_slow] [dict get $figures hold_shift_fast] [dict get $figures electrical]]
+}
+
+# A result is kept over the input only if it is no worse on setup, or if it mends a
+# hold or electrical miss of the input without adding one of its own.
+proc hold_worst {figures} {
+  tcl::mathfunc::min {*}[lmap key {hold_func_slow hold_func_fast hold_shift_slow hold_shift_fast} {dict get $figures $key}]
+}
+
+proc better_than {result input} {
+  set result_clean [expr {[hold_worst $result] >= 0 && [dict get $result electrical] == 0}]
+  set input_clean [expr {[hold_worst $input] >= 0 && [dict get $input electrical] == 0}]
+  if {$result_clean != $input_clean} {
+    return $result_clean
+  }
+  return [expr {[dict get $result setup] >= [dict get $input setup]}]
+}
+
+set input_figures [eco_figures]
+show_figures input $input_figures
+
 # ECO ON THE ROUTES
 # Detailed routing goes round the crowded channels differently from run to run, and
-# a few ends can miss setup by some tens of ps after it. They are mended here by
-# sizing alone, which adds no net, and hold is checked again in both modes. Only
-# the signal nets whose pins changed, or whose cells moved or changed master, lose
-# their wires and are routed again.
+# a few ends can miss setup by some tens of ps after it. They are mended here by a
+# buffer on each detoured net of a failing path and by sizing, and hold is checked
+# again in both modes. Only the signal nets whose pins changed, or whose cells moved
+# or changed master, lose their wires and are routed again. The result is judged on
+# its extraction against the routed input, and the better of the two goes on.
 proc layout_snapshot {} {
   set nets [dict create]
   set insts [dict create]
@@ -39,6 +89,140 @@ foreach net [$block getNets] {
 }
 lassign [layout_snapshot] nets_before insts_before
 global_route -start_incremental
+
+# DETOURS ON FAILING PATHS
+# The router takes some nets of the crowded south channel far round (284 um of wire
+# between pins 61 um apart in run t35), and sizing cannot make up such a wire. Each
+# net on a path within the margin of missing setup, whose wire is over twice its
+# pins' span and 20 um more, gets a buffer in front of the path's load at the middle
+# between driver and load. That halves the wire's RC and holds each half to its own
+# side of the midpoint when both are routed again.
+proc mend_detours {margin} {
+  set seen_nets {}
+  set detours {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 500 \
+      -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set load [lindex [sta::sta_to_db_pin $pin] 0]
+      if {$load eq "NULL" || ![$load isInputSignal]} {
+        continue
+      }
+      set net [$load getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
+          || [lsearch -exact $seen_nets [$net getName]] >= 0} {
+        continue
+      }
+      lappend seen_nets [$net getName]
+      set xs {}
+      set ys {}
+      set driver ""
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} {
+          set driver [list $x $y]
+        }
+      }
+      if {$driver eq "" || [$net getBTerms] ne ""} {
+        continue
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set wire [[$net getWire] getLength]
+      if {$wire <= 2 * $span + [ord::microns_to_dbu 20.0]} {
+        continue
+      }
+      lassign [$load getAvgXY] found load_x load_y
+      set x [ord::dbu_to_microns [expr {([lindex $driver 0] + $load_x) / 2}]]
+      set y [ord::dbu_to_microns [expr {([lindex $driver 1] + $load_y) / 2}]]
+      lappend detours [list $pin $load $x $y [$net getName] [ord::dbu_to_microns $wire] [ord::dbu_to_microns $span]]
+    }
+  }
+  foreach detour $detours {
+    lassign $detour pin load x y name wire span
+    set kept [$load getInst]
+    set was_kept [$kept isDoNotTouch]
+    $kept setDoNotTouch 0
+    insert_buffer -load_pins $pin -buffer_cell BUFx4f_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_detour -net_name eco_detour
+    $kept setDoNotTouch $was_kept
+    puts [format "eco: detour %s, %.1f um of wire for a span of %.1f um, buffer at (%.1f, %.1f)" $name $wire $span $x $y]
+  }
+  puts "eco: [llength $detours] detoured nets on paths within $margin ps of a setup miss buffered at their middle"
+  return [llength $detours]
+}
+
+# ROUTES OF THE CHANGES
+# Legalization would move cells that the edits did not touch, and their nets, routed
+# again through the full channel, came back longer (_12304_ from 130 to 280 um in
+# run t36). Only new and resized cells move: the others are locked around it.
+proc route_changes {nets_before insts_before name} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $insts_before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[lindex [dict get $insts_before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set legalized [expr {![catch {detailed_placement} message]}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$legalized} {
+    puts "eco: legalization with the untouched cells locked failed ($message), so every cell may move"
+    detailed_placement
+  }
+  check_placement -verbose
+
+  lassign [layout_snapshot] nets insts
+  set touched {}
+  dict for {net pins} $nets {
+    if {![dict exists $nets_before $net] || [dict get $nets_before $net] ne $pins} {
+      lappend touched $net
+    }
+  }
+  dict for {inst state} $insts {
+    if {[dict exists $insts_before $inst] && [dict get $insts_before $inst] ne $state} {
+      foreach iterm [[$block findInst $inst] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set net [$block findNet $net]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::top_dir/${name}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  write_db $::top_dir/$name.odb
+  write_def $::top_dir/$name.def
+
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::top_dir/$name.spef
+  read_spef $::top_dir/$name.spef
+  report_corner_timing $name
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::top_dir/${name}_electrical.rpt
+  set figures [eco_figures]
+  show_figures $name $figures
+  return $figures
+}
+
+# FIRST ROUND
+# Nets of paths that met by a few ps are taken too, since the nets routed again
+# beside them can come back longer.
+mend_detours 40
 
 if {[worst_slack -max] < 10.0} {
   if {[catch {repair_timing -setup -setup_margin 10 -sequence size -skip_last_gasp} message]} {
@@ -192,41 +376,47 @@ foreach port [all_inputs -no_clocks] {
   incr port_buffers
 }
 puts "eco: $port_buffers input ports buffered again"
-detailed_placement
-check_placement -verbose
+set results [dict create eco_before $input_figures]
+dict set results eco_result [route_changes $nets_before $insts_before eco_result]
 
-lassign [layout_snapshot] nets insts
-set touched {}
-dict for {name pins} $nets {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    lappend touched $name
+# SECOND ROUND
+# Where setup or an electrical limit still misses, the detours of the failing paths
+# on the new routes are mended again, and the electrical misses repaired (the half
+# of a mended detour ahead of its buffer can still be long for a weak driver).
+set first [dict get $results eco_result]
+if {[dict get $first setup] < 0 || [dict get $first electrical] > 0} {
+  lassign [layout_snapshot] nets_before insts_before
+  global_route -start_incremental
+  set mended [mend_detours 0]
+  if {[dict get $first electrical] > 0} {
+    repair_design
+    incr mended
+  }
+  if {$mended > 0} {
+    dict set results eco_second [route_changes $nets_before $insts_before eco_second]
+  } else {
+    global_route -end_incremental
   }
 }
-dict for {name state} $insts {
-  if {[dict exists $insts_before $name] && [dict get $insts_before $name] ne $state} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend touched [[$iterm getNet] getName]
-      }
-    }
-  }
-}
-set touched [lsort -unique $touched]
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $top_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-write_db $top_dir/eco.odb
-write_def $top_dir/eco.def
 
-# TIMING ON THE EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $top_dir/eco.spef
-read_spef $top_dir/eco.spef
-report_corner_timing eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_dir/eco_electrical.rpt
+# DATABASE KEPT
+# The best of the routed input and the rounds goes on: the routed database goes on
+# unchanged where the ECO made it worse.
+set kept eco_before
+dict for {name figures} $results {
+  if {$name ne "eco_before" && [better_than $figures [dict get $results $kept]]} {
+    set kept $name
+  }
+}
+set files [dict create eco_before routed eco_result eco_result eco_second eco_second]
+set source [dict get $files $kept]
+foreach suffix {odb def spef} {
+  file copy -force $top_dir/$source.$suffix $top_dir/eco.$suffix
+}
+foreach corner {slow fast} {
+  foreach check {setup hold} {
+    file copy -force $top_dir/${kept}_${check}_$corner.rpt $top_dir/eco_${check}_$corner.rpt
+  }
+}
+file copy -force $top_dir/${source}_electrical.rpt $top_dir/eco_electrical.rpt
+puts "eco: kept [dict get {eco_before {the routed input} eco_result {the first round} eco_second {the second round}} $kept]"

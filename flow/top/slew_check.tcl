@@ -6,10 +6,12 @@ set sdc constraints/srs_top_func.sdc
 # than the sign-off's timer does on the same extraction (0.15 ns against 0.35 ns at
 # rebuffer41678/A in run r5), so its own repair never sees those nets. This step
 # runs in the open timer on the routed netlist and extraction at the slow corner,
-# in both modes, and lists every pin within 30 ps of the kit's slew limit of 320 ps
-# for the ECO.
+# in both modes, and lists every pin within 45 ps of the kit's slew limit of 320 ps
+# for the ECO. The sign-off's own extraction read 38 ps more than this one on a
+# long rise of the west stream (west_cross_392/A, 289.5 ps here and 327 ps there
+# in run t38), which a margin of 30 ps let through.
 set slew_limit 320.0
-set slew_margin 30.0
+set slew_margin 45.0
 
 read_top_timing slow
 read_verilog $::env(SLEW_NETLIST)
