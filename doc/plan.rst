@@ -39,7 +39,7 @@ The top's gclk tree starts at the clock pin in the notch's inner corner with a B
 
 We group the registers by the data flow and report each group's arrival (``scripts/clock_groups.tcl``). Built this way, the choice's flops, the capture registers, the ports' registers, the link and the edge registers arrive within about 10 ps of one another at the tree's estimate. One offset is set on purpose. The slices' clock pins arrive about 90 ps before the top's registers at SS: three buffers behind the slice clock gate delay them by about 40 ps at FF and 65 ps at SS, so that the slices' warps do not reach the capture registers too early for hold at FF, where the slices' own trees shrink to 75 ps.
 
-Routed, port 1's output registers get their clock 13 ps before the choice's flops on average, and the worst path of the routed top (the choice's ``turn_7`` to port 1's ``disp_data[394]``) loses 55 ps to its clocks: 27 ps of skew and 27 ps of derate below the common point. One buffer behind each of port 1's two clock gates gave those registers 22 ps at SS and 14 ps at FF of the hold that the skid and the selects leave there, but every layout built with it routed globally worse than the flow's (runs o20, o21 and o25), so it is not kept. The ECO mends that path instead (see the top's closure record). A tree with clusters of 32 sinks within 20 um took out 257 buffers but only 16 ps of latency, and its global route was worse too (run o23), so a shorter tree does not pay back its derate on this outline.
+Routed, port 1's output registers get their clock 13 ps before the choice's flops on average, and the worst path of the routed top (the choice's ``turn_7`` to port 1's ``disp_data[394]``) loses 55 ps to its clocks: 27 ps of skew and 27 ps of derate below the common point. One buffer behind each of port 1's two clock gates gave those registers 22 ps at SS and 14 ps at FF of the hold that the skid and the selects leave there, but every layout built with it routed globally worse than the flow's (runs o20, o21 and o25), so it is not kept. The ECO mends that path instead (``runs/l2_closure.rst``). A tree with clusters of 32 sinks within 20 um took out 257 buffers but only 16 ps of latency, and its global route was worse too (run o23), so a shorter tree does not pay back its derate on this outline.
 
 Pipeline and the nine-cycle limit
 ---------------------------------
@@ -304,8 +304,8 @@ The RTL was first frozen at commit 161512c, whose last change gave the top 96 sc
 - Commit cc0086d: the dispatch merge with the link (see Dispatch merge). Slices 0, 4 and 6 reached only port 0 and slices 2, 3, 5 and 7 only port 1, so a group above 8 invocations a cycle shared one port although the two carry 16. The bench's dispatch run failed in its column phases (port 0 idle in 2 to 5 of 400 cycles with slices 0, 4 and 6 at 8.5 to 9.0 a cycle), and review items C2 and M2 named the load envelope as the cause.
 - Two later choices for review item E3 (home ports, and the same with the fixes of review items F1 and F2) were modelled, reviewed and run in the bench, but not built: both route about 95 ps short of setup at the slow corner and neither meets every load inside the requirement (``runs/choice_model.rst``).
 - Commit 6759a8e: make-up departures, second capture entries on slices 6 and 7 and the count of warps against pops (see Make-up departures), for review item E3 and the five failing dispatch runs. On cc0086d 168 of 3,000 draws inside the requirement left a slice below 0.97 quads a cycle in the load harness, and the dispatch runs failed on the named loads heavy_4_and_5 and heavy_6_and_7 (0.750) on every seed. With this RTL 24 draws miss, every named, every-cycle and full-load case of the five dispatch runs passes, and they fail only on loads above 16 invocations in some cycles (``runs/dispatch_harness.rst``, ``runs/bench.rst``).
-- Commit 9f7a4c3, where the RTL is frozen now: the link's launch test looks at the cycle that the launch claims (see Launch test), for review item L2. With the old test port 1 lost a cycle in 12 in column_with_slice1_at_two from one start (slices 0 and 6 at 0.917 and 0.920), and launches in claimed cycles took every other cycle of port 1 from slices 2 and 3 in late_2_and_3_beside_launches (0.677). Both pass with the new test, the load harness's bound misses went from 24 and 17 (seeds 11 and 23) to 14 and 16, and the lowest rate of the every-cycle and full-load draws from 0.682 to 0.875 (``runs/launch_test.rst``). Synthesis reads -95.6 ps at the slow corner with ideal wires (6759a8e -73.2 ps), worst from ``waited`` to ``behind[7]`` through the comparisons and the ports' candidates, and 29,253 cells. After placement and repair the worst path of the choice reads -58.0 ps with ideal clocks (the leave flop of slice 4 to ``turn_7``; 6759a8e +63.0 ps), +8.5 ps after the clock tree, and +4.5 ps after the repair on the global routes (run o16, 6759a8e +15.3 ps). Routed, it reads -57.1 ps, and -115.5 ps after the ECO (runs r12, t35 and t36): nets from the shared select to the near select take detours of up to 290 um through the full south channel, so this RTL had no sign-off then (``runs/release_1_3.rst``). The ECO now mends those detours (run t44, ``runs/top_closure.rst``).
-- Commit 0089693 gave each slice's clamps a copy of the clamp flag, because with the choice above the south channel (run o18) the one flag in the notch corner reached slice 6's second entry 85 ps late. Commit 51e7346 took it back: those regions routed with more detours than the flow's (runs t41 to t43), and with the flow's regions the copies only moved the placement (runs o21 and o24), where the one flag meets timing.
+- Commit 9f7a4c3, where the RTL is frozen now: the link's launch test looks at the cycle that the launch claims (see Launch test), for review item L2. With the old test port 1 lost a cycle in 12 in column_with_slice1_at_two from one start (slices 0 and 6 at 0.917 and 0.920), and launches in claimed cycles took every other cycle of port 1 from slices 2 and 3 in late_2_and_3_beside_launches (0.677). Both pass with the new test, the load harness's bound misses went from 24 and 17 (seeds 11 and 23) to 14 and 16, and the lowest rate of the every-cycle and full-load draws from 0.682 to 0.875 (``runs/launch_test.rst``). Synthesis reads -95.6 ps at the slow corner with ideal wires (6759a8e -73.2 ps), worst from ``waited`` to ``behind[7]`` through the comparisons and the ports' candidates, and 29,253 cells. After placement and repair the worst path of the choice reads -58.0 ps with ideal clocks (the leave flop of slice 4 to ``turn_7``; 6759a8e +63.0 ps), +8.5 ps after the clock tree, and +4.5 ps after the repair on the global routes (run o16, 6759a8e +15.3 ps). Routed, it reads -57.1 ps, and -115.5 ps after the ECO (runs r12, t35 and t36): nets from the shared select to the near select take detours of up to 290 um through the full south channel, so this RTL had no sign-off then (``runs/release_1_3.rst``). The ECO now mends those detours (run t44, ``runs/l2_closure.rst``).
+- Commit 0089693 gave each slice's clamps a copy of the clamp flag, because with the choice above the south channel (run o18) the one flag in the notch corner reached slice 6's second entry 85 ps late. Commit 253ff08 took it back: those regions routed with more detours than the flow's (runs t41 to t43), and with the flow's regions the copies only moved the placement (runs o21 and o24), where the one flag meets timing.
 
 Rules settled in the second review
 ----------------------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that reached a stage worth recording. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, hold at SS unless FF is named. Before the clock tree the clock is ideal and the wires are estimated from placement. Runs s4, s5, s7 to s9, s12, s13, s15, s17, t14, t17, t21, t23, t24, t26, t28, t29, t31, w6 and rt3 give the sign-off command's figures, the others the layout tool's. Placement trials p1 to p6, grid estimates g1 to g7 and global routes o0 to o18 are in one table of their record each; the first and best lines stand here. Runs e1 to e4 are quick drop estimates on the placed top, f1 is the flat timing of the top with its eight slices, and sc1 the scan shift simulation of the routed netlists; the sign-off figures of t13 are in ``excerpts/``. Overflow is that of a global route, in tracks beyond the router's 25% reserve.
+One line per run that reached a stage worth recording. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, hold at SS unless FF is named. Before the clock tree the clock is ideal and the wires are estimated from placement. Runs s4, s5, s7 to s9, s12, s13, s15, s17, t14, t17, t21, t23, t24, t26, t28, t29, t31, t38, t44, s19, rs5, t45, rt4, w6 and rt3 give the sign-off command's figures, the others the layout tool's. Placement trials p1 to p6, grid estimates g1 to g7 and global routes o0 to o18 are in one table of their record each; the first and best lines stand here. Runs e1 to e4 are quick drop estimates on the placed top, f1 is the flat timing of the top with its eight slices, and sc1 the scan shift simulation of the routed netlists; the sign-off figures of t13 are in ``excerpts/``. Overflow is that of a global route, in tracks beyond the router's 25% reserve.
 
 ====  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 Run   Level  Stage reached               WNS (ps)             TNS (ps)  Hold (ps)   Overflow              DRC          Cell area (um2)      Record
@@ -152,6 +152,28 @@ r12   block  make signoff, clean, stop   --                   --        --      
 rs4   slice  release run, exit 0         --                   --        --          --                    --           --                   release_1_3.rst
 t35   top    routed, L2 freeze           -57.1                -83       +2.0 (FF)   7,503 tracks          --           --                   release_1_3.rst
 t36   top    ECO on t35                  -115.5               -541      +6.1 (FF)   7,503 tracks          --           --                   release_1_3.rst
+t37   top    t35 again, routed           -57.1                -83       +2.0 (FF)   7,503 tracks          --           --                   l2_closure.rst
+t38   top    ECO with detours, t37       +30.0                0         +0.5 (FF)   7,503 tracks          --           --                   l2_closure.rst
+t40   top    ECO two rounds, t37         +20.9                0         +6.0 (FF)   7,503 tracks          --           --                   l2_closure.rst
+t44   top    ECO as kept, t37            +30.1                0         +0.6 (FF)   7,503 tracks          --           --                   l2_closure.rst
+o19   top    clamp copies, o4's regions  +0.1                 0         -12.7 (FF)  7,819 tracks          --           --                   l2_closure.rst
+o20   top    o19, port 1 clock offset    -0.1                 -0.1      -1.4 (FF)   7,750 tracks          --           --                   l2_closure.rst
+t41   top    o20 routed                  -97.9                -530      +5.4 (FF)   7,750 tracks          --           --                   l2_closure.rst
+t43   top    ECO on t41                  -54.7                -55       +7.7 (FF)   7,750 tracks          --           --                   l2_closure.rst
+o21   top    copies, flow's regions      -37.5                -283      -30.3 (FF)  9,705 tracks          --           --                   l2_closure.rst
+o22   top    o20, pins off the straps    -34.6                -257      -27.3 (FF)  8,227 tracks          --           --                   l2_closure.rst
+o23   top    o20, clusters of 32         -7.7                 -19       -28.2 (FF)  8,740 tracks          --           --                   l2_closure.rst
+o24   top    copies, no clock offset     -97.4                -3,833    -24.7 (FF)  8,270 tracks          --           --                   l2_closure.rst
+o25   top    port 1 clock offset         -7.4                 -40       -3.0 (FF)   8,541 tracks          --           --                   l2_closure.rst
+r13   block  make signoff, clean         --                   --        --          --                    --           --                   release_1_3.rst
+s19   slice  whole sign-off, PASS        +19.3                0         +10.8 (FF)  0                     0            4,275                release_1_3.rst
+s20   slice  power and IR, two_inv       --                   --        --          --                    --           --                   release_1_3.rst
+rs5   slice  release run, SIGNOFF PASS   +19.3                0         +10.8 (FF)  0                     0            4,275                release_1_3.rst
+t45   top    whole sign-off, OPEN        +30.1                0         +0.6 (FF)   7,951 tracks          3 (router)   6,856                release_1_3.rst
+t46   top    power and IR, two_inv       --                   --        --          --                    --           --                   release_1_3.rst
+f6    block  flat timing of r13          +26.0                0         +6.0 (FF)   --                    --           --                   release_1_3.rst
+sc7   block  scan shift of r13           --                   --        --          --                    --           --                   release_1_3.rst
+rt4   top    release run, FAIL (open)    +30.1                0         +0.6 (FF)   7,951 tracks          3 (router)   6,856                release_1_3.rst
 ====  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 
-The synthesis slacks of s1, m2 and m3 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs s17 and t31 (clean-checkout run r11). ``excerpts/`` keeps the verdict lines of the sign-off runs.
+The synthesis slacks of s1, m2 and m3 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs s19 and t45 (clean-checkout run r13). ``excerpts/`` keeps the verdict lines of the sign-off runs.
