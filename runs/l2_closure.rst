@@ -42,6 +42,8 @@ slices' pins      8      461.2        459.5
 
 At the tree's estimate every group of the top lies within 8 ps of the others, and the slices' pins 84 ps earlier, as the slice clock offset means them to be. Routed, port 1's registers arrive 13.0 ps before the choice's flops (10.7 ps at FF), and the link's control flop 13.4 ps before them. The worst path's two clocks part at the sixth level of the tree, 258 ps from the root. Below it the launch branch takes eight more levels to ``turn_7`` and the capture branch four levels, port 1's clock gate and three levels more, so the path pays 27 ps of skew and 5% of each branch's latency in derate, about 27 ps, with 29.8 ps given back for the common part. The tree has 14 levels to its farthest sinks from the notch corner, three of them single branches at the top, and reaches 552 ps at SS and 308 ps at FF on average.
 
+On the final layout of run r13 (t45, extracted after the ECO) every group reads the same within 0.1 ps, since no change of the tree was kept: the choice at 558.8 ps and port 1's output registers at 545.6 ps at SS, 315.1 and 304.3 ps at FF.
+
 We tried two changes of the tree:
 
 - One BUFx4 behind each of port 1's clock gates (o20, o21, o25) delays port 1's registers by 21.8 ps at SS and 13.5 ps at FF at the tree's estimate, which is the routed skew and a little more. Every layout built with it routed globally worse than t37's (table below), so it was not kept.
