@@ -35,6 +35,7 @@ module srs_top (
   logic gclk_rst_n;
   logic cfg_rst_async_n;
   logic cfg_rst_sync_n;
+  logic cfg_released;
   logic status_rst_n;
 
   srs_reset_sync u_reset_sync (
@@ -42,7 +43,8 @@ module srs_top (
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .rst_async_n (gclk_rst_async_n),
-    .rst_sync_n  (gclk_rst_n)
+    .rst_sync_n  (gclk_rst_n),
+    .released    ()
   );
 
   srs_reset_sync u_cfg_reset_sync (
@@ -50,7 +52,8 @@ module srs_top (
     .rst_n       (cfg_rst_n),
     .test_mode   (test_mode),
     .rst_async_n (cfg_rst_async_n),
-    .rst_sync_n  (cfg_rst_sync_n)
+    .rst_sync_n  (cfg_rst_sync_n),
+    .released    (cfg_released)
   );
 
   // The status copy on cfg_clk belongs to rst_n, not to cfg_rst_n.
@@ -61,7 +64,8 @@ module srs_top (
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .rst_async_n (unused_status_rst),
-    .rst_sync_n  (status_rst_n)
+    .rst_sync_n  (status_rst_n),
+    .released    ()
   );
 
   // reg_ack, tile_credit and the dispatch valids are gated with the asynchronous
@@ -133,11 +137,25 @@ module srs_top (
   logic clock_enable;
   logic drained;
 
+  // A cfg_clk side in reset holds DRAW_STATE at 0, as the gclk copy is after rst_n,
+  // so the on sequence does not wait for its reload.
+  logic cfg_running;
+  logic draw_state_loaded;
+
+  srs_sync #(.RESET_VALUE(1'b1)) u_cfg_running_sync (
+    .clk   (gclk),
+    .rst_n (gclk_rst_n),
+    .d     (cfg_released),
+    .q     (cfg_running)
+  );
+
+  assign draw_state_loaded = !reload || !cfg_running;
+
   srs_top_power u_power (
     .clk               (gclk),
     .rst_n             (gclk_rst_n),
     .pwr_off_req       (pwr_off_req),
-    .draw_state_loaded (!reload),
+    .draw_state_loaded (draw_state_loaded),
     .drained           (drained),
     .accept            (accept),
     .flush             (flush),

@@ -73,6 +73,12 @@ from = ["u_bridge.draw_echo", "u_bridge.reload", "u_bridge.status_toggle", "u_re
 reason = "two-phase toggles of the draw and status handshakes, each through a two-flop synchroniser"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_reset_sync.output_stage"]
+to = ["u_cfg_running_sync.stage"]
+reason = "the cfg_clk side's reset state, a level read on gclk through a two-flop synchroniser"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.release_stage", "u_status_reset_sync.release_stage"]
