@@ -48,7 +48,7 @@ ci-function-top:
 # Coverage and mutants are judged only when every run of the bench passes, so the
 # top's are judged again on a copy of its design without the runs that fail on a
 # listed miss (BENCH_MISSES). That copy is written here and never committed. The
-# dispatch run at seed 51 passes but stays out of the copy with the others, because
+# dispatch run at seed 64 passes but stays out of the copy with the others, because
 # CI would otherwise run it for every mutant; the release's sign-off run judges it.
 BENCH_MISSES := "+test=dispatch +seed=11" "+test=dispatch +seed=23" "+test=dispatch +seed=37" \
   "+test=dispatch +seed=51" "+test=dispatch +seed=64"

@@ -187,6 +187,7 @@ module srs_top_arbiter (
   logic [5:0] rest0;                // port 0's sources but A
   logic [5:0] wanted_later;         // sources whose waiting head stops a launch
   logic       link_open;
+  logic       lone_head;            // port 1's only candidate is a head of slice 2 or 3
   logic       launch_pick;
   logic [5:0] best0;
   logic [5:0] best1;
@@ -204,10 +205,13 @@ module srs_top_arbiter (
   // want then. A waiting head of slice 2 or 3 or of pair 5/7 still does, or its slice or
   // the pair's other slice stands again by then, and so does a warp refused to slice 2 or
   // 3 at the last edge. A waiting head of slice 1 leaves now or in the next cycle on either
-  // port, and stops a launch only with a further warp behind it. Pair 4/6 goes to the link
-  // whenever it is open and port 0 has another candidate, and the ports choose among the rest.
+  // port, and stops a launch only with a further warp behind it. A head of slice 2 or 3 that
+  // is port 1's only candidate leaves now, so it stops a launch only with a warp behind it.
+  // Pair 4/6 goes to the link whenever it is open and port 0 has another candidate, and the
+  // ports choose among the rest.
   assign wanted_later = PORT1_ONLY | {2'b00, 1'b1, backlog[1], 2'b00};
-  assign link_open = !launch && (valid1 & source_first & wanted_later) == '0 && !backlog[2] && !backlog[3] &&
+  assign lone_head = (valid1 & PORT1_ONLY) != '0 && (valid1 & (valid1 - 6'd1)) == '0;
+  assign link_open = !launch && ((valid1 & source_first & wanted_later) == '0 || lone_head) && !backlog[2] && !backlog[3] &&
                      (candidate_6 ? standing[6] : standing[4]) && source_valid[PAIR_A];
   assign valid0 = source_valid & PORT0_SOURCES;
   assign rest0 = valid0 & ~(6'(1) << PAIR_A);

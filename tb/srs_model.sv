@@ -221,6 +221,12 @@ package srs_model;
   pin_warp_t pin_refusals [$];      // offered with ready low, so still in the slice
   int        pin_watchers = 0;
 
+  // The bench sets these from its own rst_n. A slice's reset must hold from the fall of
+  // rst_n until reset_hold_until, which lies before the on sequence can release it.
+  bit        reset_watch = 1'b0;
+  real       reset_hold_until = 0.0;
+  int        pin_errors = 0;
+
   // Slice number from an instance path: the last number in it.
   function automatic int path_number(string path);
     int value;

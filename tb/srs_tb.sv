@@ -196,7 +196,7 @@ module srs_tb;
   int    reg_gap;            // most idle cfg_clk cycles between background accesses
 
   function automatic int total_errors();
-    return errors + tiles.errors + regs.errors + power.errors + scoreboard.errors;
+    return errors + tiles.errors + regs.errors + power.errors + scoreboard.errors + pin_errors;
   endfunction
 
   function automatic void fail(string text);
@@ -231,6 +231,17 @@ module srs_tb;
       $display("stopping after %0d errors", total_errors());
       finish_run(1'b0);
     end
+
+  // SLICE RESET WATCH
+
+  always @(judge)
+    reset_watch = judge;
+
+  always @(negedge rst_n)
+    reset_hold_until = 1.0e15;
+
+  always @(posedge rst_n)
+    reset_hold_until = $realtime + power.RELEASE_EDGES * period;
 
   // COMMON TASKS
 
@@ -443,8 +454,10 @@ module srs_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // The dispatch run goes on past the misses of its drawn loads, so that every seed
+    // reaches the fixed loads at its end.
     if (!$value$plusargs("max_errors=%d", max_errors))
-      max_errors = 5;
+      max_errors = (test == "dispatch") ? 40 : 5;
     void'($urandom(seed));
     for (int p = 0; p < 2; p++) begin
       ready_state[p] = stream_start(seed, STREAM_READY, p, 0);
@@ -1288,6 +1301,29 @@ module srs_tb;
     count = '{4, 2, 2, 2, 2, 0, 4, 0};
     start = '{9, 3, 2, 2, 0, 9, 7, 1};
     staggered_case("column_with_four_at_two_staggered", count, start, 8'hFF, rate);
+
+    // A full load with slice 1 at two, then heavy_4_and_5 from three more starts. A wait
+    // count of slice 1 that passes four after one cycle holds slice 4 at 0.950, 0.875 and
+    // 0.927 in the last three, with a launch test that lets a lone head of slice 2 or 3
+    // through. Each start depends on the cases before it.
+    traffic(1'b0);
+    restart();
+    count = '{2, 2, 4, 3, 1, 1, 0, 3};
+    start = '{0, 1, 7, 0, 4, 1, 4, 2};
+    staggered_case("full_load_slice1_at_two", count, start, 8'hFF, rate);
+    count = '{1, 1, 1, 1, 4, 4, 2, 2};
+    start = '{4, 7, 3, 1, 1, 0, 6, 4};
+    traffic(1'b0);
+    restart();
+    staggered_case("heavy_4_and_5_second_start", count, start, 8'hFF, rate);
+    start = '{5, 0, 4, 2, 5, 3, 1, 0};
+    traffic(1'b0);
+    restart();
+    staggered_case("heavy_4_and_5_third_start", count, start, 8'hFF, rate);
+    start = '{4, 5, 1, 2, 5, 7, 7, 7};
+    traffic(1'b0);
+    restart();
+    staggered_case("heavy_4_and_5_fourth_start", count, start, 8'hFF, rate);
     drain("make-up loads");
   endtask
 
@@ -1322,6 +1358,42 @@ module srs_tb;
     cycles(45);
   endtask
 
+  // Two loads inside the requirement from a fresh start, the same in every seed. Cycle 0 of
+  // the start cycles is the falling edge at which restart() returns, 45 cycles after the
+  // DRAW_STATE write, and a lane given its budget there has its first quad on the pins
+  // after the next rising edge.
+  task automatic test_start_loads();
+    int  count [LANES];
+    int  start [LANES];
+    real rate [LANES];
+
+    restart();
+    count = '{2, 0, 3, 3, 4, 1, 3, 0};
+    start = '{5, 7, 34, 19, 37, 5, 20, 9};
+    staggered_case("port1_idle_launch", count, start, 8'hFF, rate);
+
+    // Lanes 1, 2 and 5 send quads whose samples are all empty. The counts are the lanes'
+    // means, for the case line and the stall figure.
+    traffic(1'b0);
+    restart();
+    count = '{4, 0, 0, 3, 1, 0, 4, 4};
+    start = '{10, 8, 38, 18, 1, 13, 16, 23};
+    cycle_counts(0, '{2, 4, 6});
+    cycle_counts(3, '{1, 5});
+    cycle_counts(4, '{0, 2});
+    cycle_counts(6, '{2, 6});
+    cycle_counts(7, '{6, 2});
+    $display("case west_behind: lane 0 cycles through 2 4 6, lane 3 through 1 5, lane 4 through 0 2, lane 6 through 2 6, lane 7 through 6 2");
+    staggered_case("west_behind", count, start, 8'hFF, rate);
+    drain("start loads");
+    for (int i = 0; i < LANES; i++)
+      tiles.count_cycle[i].delete();
+  endtask
+
+  task automatic cycle_counts(int i, int counts [$]);
+    tiles.count_cycle[i] = counts;
+  endtask
+
   task automatic test_dispatch();
     test_random_load();
     restart();
@@ -1338,6 +1410,7 @@ module srs_tb;
     test_link_resets();
     restart();
     test_make_up_loads();
+    test_start_loads();
     $display("dispatch: %0d handovers watched, %0d warps ahead of an earlier warp of their slice", scoreboard.handovers,
              scoreboard.overtakes);
   endtask
@@ -1350,6 +1423,7 @@ module srs_tb;
     ready(100, 100);
     bursts(0, 0, 0, 1'b0);
     for (int i = 0; i < LANES; i++) begin
+      tiles.count_cycle[i].delete();
       lane(i, 1, 1);
       tiles.budget[i]     = 0;
       tiles.end_count[i]  = -1;
@@ -1632,6 +1706,201 @@ module srs_tb;
     cycles(300);
     check_status_now();
     drain("reset");
+  endtask
+
+  // RESET PULSES
+
+  // rst_n low for width periods from phase periods after a rising gclk edge. Within one
+  // cycle no edge samples it low.
+  task automatic pulse_rst_n(real phase, real width);
+    @(posedge gclk);
+    #(period * phase);
+    rst_n        = 1'b0;
+    buffer_rst_n = 1'b0;
+    #(period * width);
+    if (tile_credit !== '0 || disp0_valid !== 1'b0 || disp1_valid !== 1'b0)
+      fail($sformatf("tile_credit %b, disp0_valid %b and disp1_valid %b with rst_n low", tile_credit, disp0_valid,
+                     disp1_valid));
+    rst_n = 1'b1;
+  endtask
+
+  // Each pulse comes in full traffic with both ports ready. The tile buffer, reset by the
+  // same pin, sends nothing after it, so a warp on a port in the next 60 cycles was closed
+  // before the pulse. The credit grant after it must be exactly nine on every lane.
+  task automatic test_reset_pulse();
+    real   phases [8] = '{0.3, 0.3, 0.05, 0.6, 0.45, 0.3, 0.3, 0.8};
+    real   widths [8] = '{0.4, 0.6, 0.9, 0.3, 0.1, 0.4, 1.0, 2.5};
+    int    delays [8] = '{0, 0, 0, 0, 0, 16, 0, 5};     // tile buffer held in reset after rst_n
+    int    waited;
+    bit    reported [2];
+    string where;
+
+    write_draw_state(1'b1, 0);
+    cycles(45);
+    lanes(3, 4);
+    foreach (phases[k]) begin
+      traffic(1'b1);
+      cycles(150);
+      where = $sformatf("rst_n pulse %0d", k);
+      $display("case %s: rst_n low %0.2f periods after a gclk edge for %0.2f periods, %s", where, phases[k], widths[k],
+               phases[k] + widths[k] < 1.0 ? "between two edges" : "across an edge");
+      pulse_rst_n(phases[k], widths[k]);
+      traffic(1'b0);
+      if (delays[k] == 0)
+        buffer_rst_n = 1'b1;
+      reported = '{1'b0, 1'b0};
+      for (int c = 1; c <= 60; c++) begin
+        cycles(1);
+        if (c == delays[k])
+          buffer_rst_n = 1'b1;
+        for (int p = 0; p < 2; p++)
+          if ((p ? disp1_valid : disp0_valid) && !reported[p]) begin
+            fail($sformatf("%s: port %0d valid in cycle %0d after rst_n rose, with no quad sent since the pulse", where, p, c));
+            reported[p] = 1'b1;
+          end
+      end
+      power.settle(waited);
+      wait_credits(100);
+      check_credits(where);
+    end
+    traffic(1'b1);
+    cycles(150);
+    drain("reset pulses");
+  endtask
+
+  // cfg_rst_n low for width ns from offset ns after a rising cfg_clk edge, within the cycle.
+  task automatic pulse_cfg_rst_n(real offset, real width);
+    @(posedge cfg_clk);
+    #(offset);
+    cfg_rst_n = 1'b0;
+    #(width);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack high with cfg_rst_n low");
+    cfg_rst_n          = 1'b1;
+    tiles.promote_hint = 1'b0;
+    timeout_word       = 0;
+  endtask
+
+  task automatic test_cfg_reset_pulse();
+    logic [31:0] value;
+    real         pulse_edge;
+    real         t_ack;
+    int          count;
+    int          edges_after [4] = '{0, 1, 1, 2};      // cfg_clk edges from the request to the pulse
+    real         offsets [4]     = '{0.5, 0.3, 2.5, 1.0};
+    real         widths [4]      = '{1.0, 1.5, 1.0, 1.5};
+
+    reg_traffic = 1'b0;
+    write_draw_state(1'b0, 0);
+    lanes(0, 3);
+    traffic(1'b1);
+    cycles(60);
+
+    // A read in flight goes with the pulse and must not be acknowledged after it.
+    foreach (offsets[k]) begin
+      $display("case cfg_rst_n_pulse%0d: cfg_rst_n low %0.1f ns, %0.1f ns after cfg_clk edge %0d of a read of DRAW_STATE",
+               k, widths[k], offsets[k], edges_after[k]);
+      fork
+        regs.read(4'h0, value);
+        begin
+          @(negedge cfg_clk);
+          repeat (edges_after[k]) @(posedge cfg_clk);
+          #(offsets[k]);
+          cfg_rst_n = 1'b0;
+          #(widths[k]);
+          if (reg_ack !== 1'b0)
+            fail($sformatf("cfg_rst_n pulse %0d: reg_ack high with cfg_rst_n low", k));
+          cfg_rst_n = 1'b1;
+        end
+      join
+      repeat (8) @(negedge cfg_clk);
+      regs.read(4'h0, value);
+      cycles(20);
+    end
+
+    // DRAW_STATE holds 0 and the lanes wait at a tile boundary. A write of PROMOTE_EDGES
+    // presented in the cycle after the first edge that follows a pulse must hold once
+    // acknowledged, and the tiles started 45 cycles after its reg_ack must use it.
+    count = 0;
+    for (int i = 0; i < LANES; i++)
+      if (tiles.started[i] + 1 > count)
+        count = tiles.started[i] + 1;
+    tiles.tile_limit = count;
+    wait_tiles_sent(count, 800);
+    pulse_cfg_rst_n(1.0, 1.5);
+    pulse_edge = $realtime - 2.5;
+    @(posedge cfg_clk);
+    write_draw_state(1'b1, 0);
+    t_ack = regs.ack_edge_time;
+    $display("case write_after_cfg_pulse: DRAW_STATE write acknowledged at cfg_clk edge %0d after the pulse",
+             int'((t_ack - pulse_edge) / 4.0));
+    release_after(t_ack, 45, 1 << 30);
+    regs.read(4'h0, value);
+    if (value !== 32'h0000_0001)
+      fail($sformatf("write_after_cfg_pulse: DRAW_STATE reads %h after its write of 00000001 was acknowledged", value));
+    cycles(300);
+    drain("cfg_rst_n pulses");
+  endtask
+
+  // rst_n and cfg_rst_n fall together and cfg_rst_n rises later. The request stays 0, and
+  // pwr_off_ack must fall by the 40th edge after rst_n rises while cfg_rst_n is still low.
+  task automatic test_cfg_release_late();
+    int     rst_low [5]   = '{5, 15, 10, 5, 12};      // gclk cycles
+    int     cfg_later [5] = '{10, 30, 60, 200, 120};  // gclk cycles after rst_n rises
+    int     fell;
+    int     late_quads;
+    longint dispatched;
+    string  where;
+
+    write_draw_state(1'b1, 0);
+    cycles(45);
+    lanes(1, 3);
+    traffic(1'b1);
+    foreach (rst_low[k]) begin
+      cycles(100);
+      where = $sformatf("cfg_release_late%0d", k);
+      @(negedge gclk);
+      #(period * 0.3);
+      rst_n        = 1'b0;
+      buffer_rst_n = 1'b0;
+      cfg_rst_n    = 1'b0;
+      cycles(rst_low[k]);
+      rst_n        = 1'b1;
+      buffer_rst_n = 1'b1;
+
+      // c counts the edges after the rise of rst_n
+      fell       = 0;
+      late_quads = 0;
+      dispatched = 0;
+      for (int c = 1; c <= cfg_later[k]; c++) begin
+        cycles(1);
+        if (fell == 0 && pwr_off_ack === 1'b0)
+          fell = c;
+        if (c == 40)
+          dispatched = scoreboard.invocations;
+        if (c > 40 && pwr_off_ack === 1'b1)
+          late_quads += $countones(tile_valid);
+      end
+      if (cfg_later[k] >= 60 && scoreboard.invocations == dispatched)
+        fail($sformatf("%s: no invocation dispatched from edge 41 to edge %0d after rst_n rose, with cfg_rst_n low",
+                       where, cfg_later[k]));
+      cfg_rst_n          = 1'b1;
+      tiles.promote_hint = 1'b0;
+      timeout_word       = 0;
+      for (int c = cfg_later[k] + 1; c <= cfg_later[k] + 60 && fell == 0; c++) begin
+        cycles(1);
+        if (pwr_off_ack === 1'b0)
+          fell = c;
+      end
+      $display("case %s: rst_n low %0d cycles, cfg_rst_n low %0d cycles longer, pwr_off_ack fell on edge %0d after rst_n rose, %0d quads on the pins after edge 40 with pwr_off_ack 1",
+               where, rst_low[k], cfg_later[k], fell, late_quads);
+      if (fell == 0 || fell > power.RELOAD_EDGES)
+        fail($sformatf("%s: pwr_off_ack fell on edge %0d after rst_n rose, cfg_rst_n released on edge %0d, limit %0d",
+                       where, fell, cfg_later[k], power.RELOAD_EDGES));
+      write_draw_state(1'b1, 0);
+    end
+    cycles(100);
+    drain("cfg_rst_n released late");
   endtask
 
   task automatic test_power();
@@ -2150,11 +2419,15 @@ module srs_tb;
         test_regs();
         next_test();
         test_backpressure();
+        next_test();
+        test_cfg_reset_pulse();
       end
       "reset":        test_reset();
       "power": begin
         test_power();
         test_abort();
+        next_test();
+        test_cfg_release_late();
       end
       "abort":        test_abort();
       "order":        test_order();
@@ -2164,7 +2437,12 @@ module srs_tb;
         test_reset();
         next_test();
         test_order();
+        next_test();
+        test_reset_pulse();
       end
+      "reset_pulse":     test_reset_pulse();
+      "cfg_reset_pulse": test_cfg_reset_pulse();
+      "cfg_release_late": test_cfg_release_late();
       "random_load":    test_random_load();
       "oversubscribed": test_oversubscribed();
       "dispatch":       test_dispatch();

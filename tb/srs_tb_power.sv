@@ -28,6 +28,13 @@ module srs_tb_power (
   int   edges;
   bit   in_reset;
   int   rise_edge;                 // first edge that sees rst_n high again
+  int   reset_edge;                // first edge after rst_n last fell
+
+  // A pulse of rst_n between two edges is seen by no edge, so each block counts the falls
+  // and takes the edge after a fall it has not seen as an edge in reset.
+  int   falls;
+  int   falls_checked;
+  int   falls_sequenced;
   int   last_abort;                // edge that sampled the last abort, or -1
 
   bit   on_pending;
@@ -60,6 +67,10 @@ module srs_tb_power (
     edges       = 0;
     in_reset    = 1'b1;
     rise_edge   = 0;
+    reset_edge  = 0;
+    falls       = 0;
+    falls_checked   = 0;
+    falls_sequenced = 0;
     last_abort  = -1;
     on_pending  = 1'b0;
     off_pending = 1'b0;
@@ -118,13 +129,15 @@ module srs_tb_power (
     fall_edges  = 0;
     ack_at_fall = pwr_off_ack;
     fall_judged = judge;
+    falls++;
   end
 
   // The sequencer reaches the off state on the third edge after rst_n falls, so the
   // acknowledge is seen high from the fourth edge, and never earlier.
   always @(posedge gclk) begin
-    if (!rst_n || (fall_edges > 0 && fall_edges < 4))
+    if (!rst_n || falls != falls_checked || (fall_edges > 0 && fall_edges < 4))
       fall_edges = fall_edges + 1;
+    falls_checked = falls;
     if (judge && fall_edges > 0) begin
       if (fall_edges <= 3 && fall_judged && ack_at_fall === 1'b0 && pwr_off_ack !== 1'b0)
         fail($sformatf("pwr_off_ack rose on edge %0d after rst_n fell, before the off state", fall_edges));
@@ -168,15 +181,21 @@ module srs_tb_power (
   always @(posedge gclk) begin
     int    made;
     string range;
+    bit    pulsed;
     edges++;
     made = edges - 1;
+    pulsed = rst_n && falls != falls_sequenced;
+    if (falls != falls_sequenced)
+      reset_edge = edges;
+    falls_sequenced = falls;
 
-    if (!rst_n) begin
+    if (!rst_n || pulsed) begin
       in_reset    = 1'b1;
       on_pending  = 1'b0;
       off_pending = 1'b0;
       last_abort  = -1;
-    end else begin
+    end
+    if (rst_n) begin
       if (in_reset) begin
         in_reset  = 1'b0;
         rise_edge = edges;
@@ -216,9 +235,11 @@ module srs_tb_power (
                 start_off(abort_edge);
             end
           end else begin
-            if (!off_pending)
-              fail("pwr_off_ack rose with no off sequence");
-            else if (made < rise_first || made > rise_last) begin
+            // after a pulse the off state of the reset is seen once rst_n is high again
+            if (!off_pending) begin
+              if (made > reset_edge + 2)
+                fail("pwr_off_ack rose with no off sequence");
+            end else if (made < rise_first || made > rise_last) begin
               range = rise_last > rise_first ? " or more" : "";
               fail($sformatf("pwr_off_ack rose %0d edges after the request was sampled high, expected %0d%s",
                              made - off_start, OFF_EDGES, range));

@@ -25,6 +25,7 @@ module srs_tb_regs (
   int          pending;        // cycles the current request has been seen
   logic        ack_before;
   int          low_edges;
+  int          resets;         // falls of cfg_rst_n, so that a pulse between edges is seen
 
   initial begin
     reg_req    = 1'b0;
@@ -42,6 +43,7 @@ module srs_tb_regs (
     pending    = 0;
     ack_before = 1'b0;
     low_edges  = 0;
+    resets     = 0;
   end
 
   function automatic void fail(string text);
@@ -56,6 +58,7 @@ module srs_tb_regs (
   task automatic access(input bit write, input logic [3:0] addr, input logic [31:0] data,
                         output logic [31:0] rdata, output bit done);
     int waited;
+    int resets_before;
     while (busy)
       @(negedge cfg_clk);
     busy = 1'b1;
@@ -68,11 +71,14 @@ module srs_tb_regs (
     done   = 1'b0;
     rdata  = '0;
     waited = 0;
+    resets_before = resets;
     do begin
       @(posedge cfg_clk);
       waited++;
-    end while (!reg_ack && cfg_rst_n && waited < 200);
-    if (cfg_rst_n && reg_ack) begin
+    end while (!reg_ack && cfg_rst_n && resets == resets_before && waited < 200);
+    if (resets != resets_before) begin
+      // the request went with the reset
+    end else if (cfg_rst_n && reg_ack) begin
       done          = 1'b1;
       rdata         = reg_rdata;
       ack_edge_time = $realtime;
@@ -103,6 +109,9 @@ module srs_tb_regs (
     draw_state  = '0;
     writes      = 0;
     all_writes  = 0;
+    pending     = 0;
+    ack_before  = 1'b0;
+    resets++;
   end
 
   // PROTOCOL AND MAP

@@ -32,6 +32,7 @@ module srs_tb_scoreboard
   localparam int  STATUS_AGE  = 40;
   localparam int  STATUS_LAG  = 4;    // allowance for the block's own sensing delay
   localparam int  LAUNCH_STOPS [5] = '{1, 2, 3, 5, 7};   // slices whose waiting warp stops a launch
+  localparam int  PORT1_SLICES [5] = '{1, 2, 3, 5, 7};   // slices that port 1 takes from
 
   // drop log states
   localparam byte DROPPED      = 1;
@@ -104,6 +105,8 @@ module srs_tb_scoreboard
 
   drop_t  drop_log [$];
   int     last_reset_cycle;
+  int     falls;           // falls of rst_n, so that a pulse between edges is seen
+  int     falls_seen;
 
   real         draw_begin [$];
   real         draw_settle [$];
@@ -202,6 +205,8 @@ module srs_tb_scoreboard
     order_maybe      = 1'b0;
     framing_cycle    = -1;
     last_reset_cycle = 0;
+    falls            = 0;
+    falls_seen       = 0;
     draw_word        = '0;
     reload_event     = -1;
     cfg_reset_event  = -1;
@@ -375,6 +380,9 @@ module srs_tb_scoreboard
     for (int p = 0; p < 2; p++)
       held_valid[p] = 1'b0;
     handed.delete();
+    pin_handovers.delete();
+    pin_refusals.delete();
+    falls++;
     draw_begin.push_back($realtime);
     draw_settle.push_back($realtime);
     draw_value.push_back(9'd0);
@@ -1193,11 +1201,35 @@ module srs_tb_scoreboard
     return 1'b0;
   endfunction
 
+  // Slice 2 or 3 when its oldest warp at edge at is the only warp that port 1 can take then,
+  // and leaves at edge at + 2, which is the port's pick at that edge; -1 otherwise. Make-ups
+  // are not looked at, so the check lets through a little more than the choice does.
+  function automatic int lone_head(int at);
+    int lone;
+    int earliest;
+    int latest;
+    int waiting;
+    lone = -1;
+    foreach (PORT1_SLICES[j]) begin
+      waiting = waiting_at(PORT1_SLICES[j], at);
+      if (waiting >= 0) begin
+        if (lone != -1 || PORT1_SLICES[j] < 2 || PORT1_SLICES[j] > 3)
+          return -1;
+        departure(handed[waiting], earliest, latest);
+        if (earliest != at + 2)
+          return -1;
+        lone = PORT1_SLICES[j];
+      end
+    end
+    return lone;
+  endfunction
+
   // A launch at edge t + 2 is judged by the pins at edge t. Only launches with both ports
   // ready from edge t - 2 are judged, because a stall leaves the other warps' departures open.
   function automatic void check_launch(int k);
     int    launch;
     int    at;
+    int    lone;
     int    waiting;
     string reason;
     launch = handed[k].shown - 1 - LINK_EXTRA;
@@ -1213,14 +1245,16 @@ module srs_tb_scoreboard
         reason = $sformatf("slice %0d offered a warp at edge %0d that the top did not take", s, at);
 
     // waiting warps, unless the link's previous warp claims port 1
-    if (reason == "" && !link_onto(launch))
+    if (reason == "" && !link_onto(launch)) begin
+      lone = lone_head(at);
       foreach (LAUNCH_STOPS[j]) begin
         waiting = waiting_at(LAUNCH_STOPS[j], at);
-        if (reason == "" && waiting >= 0 && (LAUNCH_STOPS[j] != 1 || refused_log[at][1]))
+        if (reason == "" && waiting >= 0 && (LAUNCH_STOPS[j] != 1 || refused_log[at][1]) && LAUNCH_STOPS[j] != lone)
           reason = $sformatf("a warp of slice %0d, handed over in cycle %0d, waited at edge %0d as its slice's oldest%s, and no warp of the link went onto port 1 at edge %0d",
                              LAUNCH_STOPS[j], handed[waiting].at, at,
                              LAUNCH_STOPS[j] == 1 ? " with a later warp refused" : "", launch);
       end
+    end
 
     if (reason != "")
       fail($sformatf("slice %0d: a warp went on the link at edge %0d (on port 1 in cycle %0d) although %s",
@@ -1418,12 +1452,16 @@ module srs_tb_scoreboard
     bit [7:0] refused;
     int       warps_before [LANES];
     int       slice;
+    bit       in_reset;
 
+    // the edge after a pulse between two edges is taken as an edge in reset
+    in_reset   = !rst_n || falls != falls_seen;
+    falls_seen = falls;
     cycle++;
     cycle_time[cycle % 1024] = $realtime;
     req_sample = pwr_off_req;
     for (int i = 0; i < LANES; i++) begin
-      lane_credits[i] = rst_n ? lane_credits[i] + int'(tile_credit[i]) - int'(tile_valid[i]) : 0;
+      lane_credits[i] = !in_reset ? lane_credits[i] + int'(tile_credit[i]) - int'(tile_valid[i]) : 0;
       waiting[i]      = disp0_ready && disp1_ready && lane_credits[i] <= 0;
     end
     waiting_log.push_back(waiting);
@@ -1441,7 +1479,7 @@ module srs_tb_scoreboard
     refused_log.push_back(refused);
     pin_refusals.delete();
 
-    if (!rst_n) begin
+    if (in_reset) begin
       link_cycle    = -10;
       nonempty_edge = -100;
       handed.delete();

@@ -20,6 +20,7 @@ module srs_tb_tiles
   int count_low [LANES];
   int count_high [LANES];
   int end_count [LANES];     // invocations of the tile's last quad, -1 to draw as usual
+  int count_cycle [LANES][$];  // invocations of successive quads in turn, empty to draw as usual
   bit order_rule [LANES];    // wait for every lane before starting tile t+2
   bit flip_first [LANES];    // invert tile_first on the next quad, once
   bit promote_hint;          // draw state the quads are built for
@@ -32,6 +33,7 @@ module srs_tb_tiles
   int index [LANES];         // position of the next quad in its tile
   int started [LANES];       // tiles started since reset
   int sent [LANES];          // quads sent over the whole run
+  int cycle_next [LANES];    // next entry of count_cycle
   int errors;
 
   logic [19:0] id_pool [LANES][6];
@@ -65,6 +67,7 @@ module srs_tb_tiles
       index[i]        = 0;
       started[i]      = 0;
       sent[i]         = 0;
+      cycle_next[i]   = 0;
       for (int k = 0; k < 6; k++)
         id_pool[i][k] = 20'(i * 64 + k);
     end
@@ -88,6 +91,7 @@ module srs_tb_tiles
   function automatic void new_load(int lane);
     loads[lane]++;
     quad_state[lane] = stream_start(seed, STREAM_QUADS, lane, loads[lane]);
+    cycle_next[lane] = 0;
     for (int k = 0; k < 6; k++)
       id_pool[lane][k] = 20'(lane * 64 + k);
   endfunction
@@ -223,7 +227,11 @@ module srs_tb_tiles
 
   // CREDIT CHECKS
 
-  // No pulse in reset or in the first 16 cycles after rst_n rises.
+  // No pulse in reset or in the first 16 cycles after rst_n rises. A pulse of rst_n
+  // between two edges is seen by no edge, so its fall restarts the count.
+  always @(negedge rst_n)
+    high_edges = 0;
+
   always @(posedge gclk) begin
     if (!rst_n) begin
       low_edges  <= low_edges + 1;
@@ -278,6 +286,10 @@ module srs_tb_tiles
 
         if (send) begin
           count = lane_draw(i, count_high[i], count_low[i]);
+          if (count_cycle[i].size() > 0) begin
+            count         = count_cycle[i][cycle_next[i]];
+            cycle_next[i] = (cycle_next[i] + 1) % count_cycle[i].size();
+          end
           if (index[i] == QUADS_PER_TILE - 1 && end_count[i] >= 0)
             count = end_count[i];
           tile_valid[i]           <= 1'b1;

@@ -15,7 +15,7 @@ PINS_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 # here, so that the others can gate make signoff: four of the dispatch runs. PINS_MISSES=
 # runs them all.
 PINS_MISSES := +test=dispatch,+seed=11 +test=dispatch,+seed=23 +test=dispatch,+seed=37 \
-  +test=dispatch,+seed=64
+  +test=dispatch,+seed=51
 
 .PHONY: bench-pins-sim bench-pins-gates bench-pins-ci
 
@@ -54,7 +54,7 @@ bench-pins-gates: $(SCAN_LVT_MODELS)
 # which the top's bench must fail, each in one run for the reason given:
 # - the two survivors of the sign-off's mutant draw (number 6 makes slice 6 lead its pair,
 #   number 103 sets bit 2 of slice 1's wait increment), in the make-up run, whose staggered
-#   loads hold slice 4, or slice 2, below 0.97 quads a cycle with them;
+#   loads hold slice 4 below 0.97 quads a cycle with them;
 # - port 0 never taking slice 1, for the idle-port check on the slices' pins;
 # - slice 2 taken only when no other slice of port 1 holds a warp, for the stall check of
 #   every run;
@@ -99,13 +99,13 @@ BENCH_BAD := bench-bad-mutant-6 bench-bad-mutant-103 bench-bad-idle bench-bad-st
   bench-bad-no-makeup bench-bad-makeup-after-link bench-bad-makeup-mask-swapped bench-bad-link-last \
   bench-bad-never-aged bench-bad-capture-third bench-bad-capture-head-early bench-bad-capture-second-lost \
   bench-bad-launch-now bench-bad-launch-offered bench-bad-launch-now-pins bench-bad-launch-offered-pins \
-  bench-bad-launch-no-heads-pins bench-bad-launch-no-slice1-pins
+  bench-bad-launch-no-heads-pins bench-bad-launch-no-slice1-pins bench-bad-launch-no-lone bench-bad-launch-lone-any-pins
 bench-bad-mutant-6: BENCH_EDIT := s/ranked\[slice\] \&\& waited\[slice ^ 2\]/(slice == 6 ? 1'b1 : ranked[slice]) \&\& waited[slice ^ 2]/
 bench-bad-mutant-6: BENCH_RUN := +test=make_up
 bench-bad-mutant-6: BENCH_REASON := heavy_4_and_5_staggered: slice 4 accepts
 bench-bad-mutant-103: BENCH_EDIT := s/: waited\[slice\] + 3'd1;/: (waited[slice] + 3'd1) | (slice == 1 ? 3'b100 : 3'b000);/
 bench-bad-mutant-103: BENCH_RUN := +test=make_up
-bench-bad-mutant-103: BENCH_REASON := column_with_four_at_two_staggered: slice [0-7] accepts
+bench-bad-mutant-103: BENCH_REASON := heavy_4_and_5_[a-z]*_start: slice [0-7] accepts
 bench-bad-idle: BENCH_EDIT := s/assign valid0 = source_valid \& PORT0_SOURCES;/assign valid0 = source_valid \& PORT0_SOURCES \& ~(6'(1) << S1);/
 bench-bad-idle: BENCH_RUN := +test=light tb/srs_tb_pins.sv +pins
 bench-bad-idle: BENCH_REASON := port 0 idle in cycle [0-9]* while a warp of slice 1
@@ -140,7 +140,7 @@ bench-bad-capture-second-lost: BENCH_EDIT := s/assign head_in = second_select ? 
 bench-bad-capture-second-lost: BENCH_RUN := +test=workload
 bench-bad-capture-second-lost: BENCH_REASON := warps of slice [67] left ahead of earlier warps that never left
 
-bench-bad-launch-now: BENCH_EDIT := s/(valid1 \& source_first \& wanted_later) == '0 \&\& !backlog\[2\] \&\& !backlog\[3\] \&\&/(valid1 \& source_first) == '0 \&\&/
+bench-bad-launch-now: BENCH_EDIT := s/((valid1 \& source_first \& wanted_later) == '0 || lone_head) \&\& !backlog\[2\] \&\& !backlog\[3\] \&\&/(valid1 \& source_first) == '0 \&\&/
 bench-bad-launch-now: BENCH_RUN := +test=make_up
 bench-bad-launch-now: BENCH_REASON := column_with_slice1_at_two_launch: slice [0-7] accepts
 
@@ -148,7 +148,7 @@ bench-bad-launch-offered: BENCH_EDIT := s/ \&\& !backlog\[2\] \&\& !backlog\[3\]
 bench-bad-launch-offered: BENCH_RUN := +test=make_up
 bench-bad-launch-offered: BENCH_REASON := late_2_and_3_beside_launches: slice [0-7] accepts
 
-bench-bad-launch-now-pins: BENCH_EDIT := s/(valid1 \& source_first \& wanted_later) == '0 \&\& !backlog\[2\] \&\& !backlog\[3\] \&\&/(valid1 \& source_first) == '0 \&\&/
+bench-bad-launch-now-pins: BENCH_EDIT := s/((valid1 \& source_first \& wanted_later) == '0 || lone_head) \&\& !backlog\[2\] \&\& !backlog\[3\] \&\&/(valid1 \& source_first) == '0 \&\&/
 bench-bad-launch-now-pins: BENCH_RUN := +test=make_up tb/srs_tb_pins.sv +pins
 bench-bad-launch-now-pins: BENCH_REASON := slice [46]: a warp went on the link at edge [0-9]* (on port 1 in cycle [0-9]*) although slice [23] offered a warp
 
@@ -156,13 +156,22 @@ bench-bad-launch-offered-pins: BENCH_EDIT := s/ \&\& !backlog\[2\] \&\& !backlog
 bench-bad-launch-offered-pins: BENCH_RUN := +test=make_up tb/srs_tb_pins.sv +pins
 bench-bad-launch-offered-pins: BENCH_REASON := slice [46]: a warp went on the link at edge [0-9]* (on port 1 in cycle [0-9]*) although slice [23] offered a warp
 
-bench-bad-launch-no-heads-pins: BENCH_EDIT := s/(valid1 \& source_first \& wanted_later) == '0 \&\& //
+bench-bad-launch-no-heads-pins: BENCH_EDIT := s/((valid1 \& source_first \& wanted_later) == '0 || lone_head) \&\& //
 bench-bad-launch-no-heads-pins: BENCH_RUN := +test=make_up tb/srs_tb_pins.sv +pins
 bench-bad-launch-no-heads-pins: BENCH_REASON := slice [46]: a warp went on the link at edge [0-9]* (on port 1 in cycle [0-9]*) although a warp of slice [2357], handed over
 
 bench-bad-launch-no-slice1-pins: BENCH_EDIT := s/(valid1 \& source_first \& wanted_later) == '0/(valid1 \& source_first \& wanted_later \& ~(6'(1) << S1)) == '0/
 bench-bad-launch-no-slice1-pins: BENCH_RUN := +test=dispatch +seed=51 tb/srs_tb_pins.sv +pins
 bench-bad-launch-no-slice1-pins: BENCH_REASON := although a warp of slice 1, handed over in cycle [0-9]*, waited at edge [0-9]* as its slice.s oldest with a later warp refused
+
+
+bench-bad-launch-no-lone: BENCH_EDIT := s/ || lone_head) \&\&/) \&\&/
+bench-bad-launch-no-lone: BENCH_RUN := +test=dispatch +seed=51
+bench-bad-launch-no-lone: BENCH_REASON := port1_idle_launch: slice [0-7] accepts
+
+bench-bad-launch-lone-any-pins: BENCH_EDIT := s/assign lone_head = (valid1 \& PORT1_ONLY) != '0 \&\&/assign lone_head = valid1 != '0 \&\&/
+bench-bad-launch-lone-any-pins: BENCH_RUN := +test=dispatch +seed=51 tb/srs_tb_pins.sv +pins
+bench-bad-launch-lone-any-pins: BENCH_REASON := although a warp of slice [157], handed over in cycle [0-9]*, waited at edge [0-9]* as its slice.s oldest
 
 .PHONY: bench-sim-bad $(BENCH_BAD)
 bench-sim-bad: $(BENCH_BAD)
