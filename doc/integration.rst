@@ -95,7 +95,7 @@ Power handshake
 
 - The controller may change ``pwr_off_req`` only while ``pwr_off_ack`` equals it.
 - A request of 1 starts the off sequence. The block stops accepting quads, waits until its edge registers, slices and dispatch stages are empty with every partial warp sent, closes the clamps, asserts the slice reset, stops the slice clock and raises ``pwr_off_ack``.
-- A request of 0 starts the on sequence. The slice clock starts with the slice reset held, the reset is released, the clamps open, the block starts accepting quads and ``pwr_off_ack`` falls. A request back at 1 before the acknowledge falls returns the block to the off state.
+- A request of 0 starts the on sequence. The slice clock starts with the slice reset held, the reset is released, the clamps open, the block starts accepting quads and ``pwr_off_ack`` falls. A request back at 1 early enough returns the block to the off state (interface specification, Power sequencing).
 
 At the ports:
 
@@ -105,14 +105,14 @@ At the ports:
 
 The number of gclk cycles between a change of the request and the change of the acknowledge is given in the interface specification, Power sequencing, and is not repeated here. The off sequence waits for the drain, so its length also depends on the traffic in flight. While a warp waits on a port whose ready is held low, the drain cannot finish and the acknowledge does not rise, so the shader side must keep taking warps until the acknowledge is seen.
 
-A quad that arrives while the block is not accepting is dropped, its credit is returned at once and ``DROP_COUNT`` counts it. To lose no quads, the tile buffer stops sending before the request rises and starts again after the acknowledge has fallen.
+A quad that arrives while the block is not accepting is dropped, its credit is returned and ``DROP_COUNT`` counts it. To lose no quads, the tile buffer stops sending before the request rises and starts again after the acknowledge has fallen.
 
 Resets and credits
 ------------------
 
-``rst_n`` resets the ``gclk`` domain, the slices included through the sequencer. ``cfg_rst_n`` resets the ``cfg_clk`` domain. Both are asserted asynchronously and released synchronously inside the block, each through a synchroniser and two more flops. Most flops take their reset through the data input, so each clock must run while its reset is low.
+``rst_n`` resets the ``gclk`` domain, the slices included through the sequencer. ``cfg_rst_n`` resets the ``cfg_clk`` domain. Both are asserted asynchronously and released synchronously inside the block, each through a synchroniser and two more flops. Most flops take their reset through the data input, so a reset acts on the edges of its clock that follow its assertion. ``gclk`` may stop in the off state with the block idle, and the on sequence then counts from the first edge after it returns. ``cfg_clk`` runs whenever ``gclk`` runs.
 
-``tile_credit``, ``disp0_valid`` and ``disp1_valid`` fall with ``rst_n`` itself. The sequencer reaches its off state on the third gclk edge after ``rst_n`` falls, and ``pwr_off_ack`` rises with it, after the clamps have closed. ``cfg_rst_n`` returns ``DRAW_STATE`` to 0 and the gclk side takes that word within 40 gclk cycles, while quads and warps keep flowing. After ``rst_n`` the block reloads the programmed ``DRAW_STATE`` from the ``cfg_clk`` side.
+``tile_credit``, ``disp0_valid`` and ``disp1_valid`` fall with ``rst_n`` itself. The sequencer reaches its off state on the third gclk edge after ``rst_n`` falls, and ``pwr_off_ack`` rises with it, after the clamps have closed. ``cfg_rst_n`` returns ``DRAW_STATE`` to 0 and the gclk side takes that word within 40 gclk cycles, while quads and warps keep flowing. After ``rst_n`` the block reloads ``DRAW_STATE`` from the ``cfg_clk`` side.
 
 The tile buffer and the shader side are reset by the same ``rst_n``. The tile buffer must be out of reset within 16 gclk cycles of the rising edge of ``rst_n``, because the block's credit grant starts then, and a credit pulse that a tile buffer still in reset misses is lost until the next reset.
 
@@ -126,7 +126,7 @@ The order at power-up:
 
 ``rst_n`` alone while the block runs takes the sequencer to its off state, with the acknowledge at 1 and the clamps closed. With the request still at 0, the block runs the on sequence again after the release, so VDD_MS must stay on throughout.
 
-Each lane has nine credits. The tile buffer sends a quad on a lane only when it holds a credit of that lane, and spends it. Each cycle with ``tile_credit[i]`` high returns one credit. Credits that fall due in one cycle are queued, and the queue sends at most one pulse a cycle per lane. The tile buffer's counters start at zero at ``rst_n``. The block sends no pulse during reset or in the first 16 cycles after the rising edge of ``rst_n``, and then returns nine credits on each lane, one a cycle. For a quad that finds its slice free, the credit stands on ``tile_credit`` four cycles after the quad stood on the pins, and the tile buffer can send again in the next cycle. That round trip of about six cycles is well inside the nine credits.
+Each lane has nine credits. The tile buffer sends a quad on a lane only when it holds a credit of that lane, and spends it. Each cycle with ``tile_credit[i]`` high returns one credit. Credits that fall due in one cycle are queued, and the queue sends at most one pulse a cycle per lane. The tile buffer's counters start at zero at ``rst_n``. The block sends no pulse during reset or in the first 16 cycles after the rising edge of ``rst_n``, and then returns nine credits on each lane, one a cycle. For a quad that finds its slice free, the credit stands on ``tile_credit`` five cycles after the quad stood on the pins, and the tile buffer can send again in the next cycle. That round trip of about six cycles is well inside the nine credits.
 
 Dispatch
 --------

@@ -88,7 +88,7 @@ A slice closes its open warp when one of these happens:
 - ``WARP_TIMEOUT`` is not zero, and no invocation has been written for that many cycles (the warp closes within four cycles after that);
 - the power-off sequence drains the block.
 
-An empty warp is never sent. A quad's invocations may be split over two warps.
+An empty warp is never sent. A quad's invocations may be split over several warps, and a time-out can close a warp between two writes of one quad.
 
 Tiles and lanes
 ---------------
@@ -97,7 +97,7 @@ A tile is 64 by 64 pixels, which is 32 by 32 quads. Each lane carries 128 quads 
 
 Each tile has a 2-bit tag, its sequence number modulo 4, counted on each lane from 0 for the first tile after ``rst_n``.
 
-The tile buffer must not start tile t+2 on any lane before every lane has started tile t+1. The block sets ``ORDER_ERROR`` when this is broken. It sets ``FRAMING_ERROR`` when ``tile_first`` is set on a quad other than a lane's 128th, or missing on one. The block goes on working after either error, and keeps its quad count and tag as ``tile_first`` says, but the positions, tags and draw state of the quads then carry no defined value.
+The tile buffer must not start tile t+2 on any lane before every lane has started tile t+1. The rule holds from tile 1 on, and a lane that starts tile t+1 in the same cycle counts as having started it. The block sets ``ORDER_ERROR`` when this is broken. It sets ``FRAMING_ERROR`` when ``tile_first`` is set on a quad other than a lane's 128th, or missing on one. The block goes on working after either error, and keeps its quad count and tag as ``tile_first`` says, but the positions, tags and draw state of the quads then carry no defined value.
 
 Draw state
 ----------
@@ -113,7 +113,7 @@ Each lane has nine credits. The tile buffer sends a quad on a lane only when it 
 
 The tile buffer's credit counters start at zero at ``rst_n``. The block sends no credit pulse during reset or in the first 16 gclk cycles after the rising edge of ``rst_n``, then returns nine credits on each lane, one per cycle. The tile buffer must be out of reset 16 cycles after the rising edge of ``rst_n``.
 
-A quad with n invocations occupies its slice's compactor for ceil(n/6) cycles. The top holds a slice's warp while the ports are busy, and can send a slice's next warp in the cycle after its last one where the ports have room (see Dispatch ports), so a slice takes one quad per cycle while its quads give four invocations or fewer and the ports take its warps. Above four invocations a slice is never given the priority of a held-back slice, and it takes 4/n of a quad per cycle at n invocations when the ports have no spare room.
+A quad with n invocations occupies its slice's compactor for ceil(n/6) cycles, and a quad with none for one cycle. The top holds a slice's warp while the ports are busy, and can send a slice's next warp in the cycle after its last one where the ports have room (see Dispatch ports), so a slice takes one quad per cycle while its quads give four invocations or fewer and the ports take its warps. Above four invocations a slice is never given the priority of a held-back slice. When the ports have no spare room it takes 4/n of a quad per cycle at n invocations, and never more than one quad in ceil(n/6) cycles.
 
 The last invocation of a quad is written into a warp buffer at most 9 cycles after the quad stood on the ``tile_*`` pins, counting the cycle in which it stood there as the first, when the quad finds its slice empty and a free warp buffer. When the port is also free, the warp that holds this invocation is on the dispatch port at most 15 cycles after the quad stood on the pins, or 17 when it travels by the link (see Dispatch ports).
 
@@ -147,7 +147,7 @@ Every slice takes one quad per cycle, while both ports are always ready, when ea
 Register port
 -------------
 
-A request is made by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``. The requester holds them until it sees ``reg_ack`` high, which the block raises for exactly one cycle, no earlier than the cycle after the request was first seen. A write takes effect at that edge, and ``reg_rdata`` is valid in the same cycle. The requester may present the next request in the cycle after ``reg_ack``. A request held high across ``reg_ack`` is taken as a new request. ``reg_ack`` stays low while ``cfg_rst_n`` is low, and requests made during that time are ignored.
+A request is made by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``. The requester holds them until it sees ``reg_ack`` high, which the block raises for exactly one cycle, in the cycle after the request is first seen, and after ``cfg_rst_n`` rises on the fifth cfg_clk edge at the earliest. A write takes effect on the edge that raises ``reg_ack``, and ``reg_rdata`` is valid in the same cycle. The requester may present the next request in the cycle after ``reg_ack``. A request held high across ``reg_ack`` is taken as a new request. ``reg_ack`` stays low while ``cfg_rst_n`` is low, and requests made during that time are ignored. A request still held when the reset ends is served.
 
 =======  ==========  =====  ======  =======================================================================
 Address  Name        Bits   Access  Function
@@ -160,7 +160,7 @@ Address  Name        Bits   Access  Function
 0x1      STATUS      31:16  RO      ``DROP_COUNT``: quads dropped while slices were not running, saturating
 =======  ==========  =====  ======  =======================================================================
 
-Other bits of these registers read as 0 and ignore writes. Other addresses read as 0 and ignore writes. All fields reset to 0: ``DRAW_STATE`` by ``cfg_rst_n``, ``STATUS`` by ``rst_n``. ``STATUS`` is a copy of gclk-side state, at most 40 gclk cycles old when read.
+Other bits of these registers read as 0 and ignore writes. Other addresses read as 0 and ignore writes. All fields reset to 0: ``DRAW_STATE`` by ``cfg_rst_n``, ``STATUS`` by ``rst_n``. ``STATUS`` is a copy of gclk-side state, at most 40 gclk cycles old when read. A quad's drop or error enters that state within two gclk edges of the edge that samples the quad.
 
 Power sequencing
 ----------------
@@ -176,34 +176,34 @@ VDD_MS may be switched off only while ``pwr_off_ack`` is 1.
 
 Both sequences take a fixed number of gclk cycles. Edges are counted from the gclk edge that first samples the new level of ``pwr_off_req`` (edge 0), and an output that changes on edge n is seen after that edge.
 
-======================================================  ====================================
+======================================================  ===========================================================================
 Event                                                   gclk edge
-======================================================  ====================================
-``pwr_off_ack`` falls in the on sequence                12
+======================================================  ===========================================================================
+``pwr_off_ack`` falls in the on sequence                12, later while it waits for the reload
 ``pwr_off_ack`` rises in the off sequence, block empty  13
-last sample of 1 that aborts the on sequence            10
+last sample of 1 that aborts the on sequence            2 before the edge on which ``pwr_off_ack`` would fall (10 without the wait)
 off state after an abort                                8 after the abort's sample
 first sample of ``pwr_off_req`` after ``rst_n``         5 after the rising edge of ``rst_n``
-======================================================  ====================================
+======================================================  ===========================================================================
 
-The drain ends once the block has been seen empty on four edges in a row. When the block is still not empty on edge 3 or later, ``pwr_off_ack`` rises on the 11th edge after the last such edge instead.
+The drain ends once the block has been seen empty on four edges in a row. When the block is still not empty on edge 3 or later, ``pwr_off_ack`` rises on the 11th edge after the last such edge instead. The block is not empty on the edge that takes its last warp from a port, and can stay so for one more edge.
 
-With the request already low when ``rst_n`` rises, the on sequence counts from that fifth edge. The on sequence also waits until the block has reloaded ``DRAW_STATE``, so after ``rst_n`` ``pwr_off_ack`` can fall after edge 12, but no later than edge 12 or the 40th gclk edge after the rising edge of ``rst_n``, whichever is later.
+With the request already low when ``rst_n`` rises, the on sequence counts from that fifth edge. While the cfg_clk side is out of reset, the on sequence also waits until the block has reloaded ``DRAW_STATE`` after ``rst_n``. ``pwr_off_ack`` then falls no later than the edge on which it would fall without the wait or the 40th gclk edge after the later rising edge of ``rst_n`` and ``cfg_rst_n``, whichever is later.
 
-A request of 1 sampled on edges 1 to 10 of the on sequence aborts it. ``pwr_off_ack`` stays 1, the clamps stay closed, and the block is back in the off state by the eighth edge after that sample. A request that falls again before then starts the next on sequence only from the off state, so ``pwr_off_ack`` can fall after edge 12 of it, but no later than edge 12 or the 19th edge after the abort's sample, whichever is later. A request of 1 sampled on edge 11 or 12 comes too late. ``pwr_off_ack`` falls on edge 12, and the off sequence follows, counted from that sample. The handshake rule never allows an abort. It is defined for a controller that breaks the rule, such as one that takes the acknowledge raised by ``rst_n`` alone for the off state.
+A request of 1 sampled from edge 1 until two edges before the edge on which ``pwr_off_ack`` would fall aborts the on sequence (edges 1 to 10 when the on sequence does not wait for the reload). ``pwr_off_ack`` stays 1, the clamps stay closed, and the block is back in the off state by the eighth edge after that sample. A request that falls again before then starts the next on sequence only from the off state, so ``pwr_off_ack`` can fall after edge 12 of it, but no later than edge 12 or the 19th edge after the abort's sample, whichever is later. A request of 1 sampled later comes too late. ``pwr_off_ack`` falls as it would have, and the off sequence follows, counted from that sample. The handshake rule never allows an abort. It is defined for a controller that breaks the rule, such as one that takes the acknowledge raised by ``rst_n`` alone for the off state.
 
-A quad that arrives while the block is not accepting is dropped. Its credit is returned at once and ``DROP_COUNT`` counts it. Its ``tile_first`` still counts for positions, tags and draw-state copies.
+Quads sampled up to edge 2 of the off sequence are accepted, and later ones dropped. In the on sequence quads are accepted from the edge after the one on which ``pwr_off_ack`` falls. A quad that arrives while the block is not accepting is dropped, and ``DROP_COUNT`` counts it. Its credit stands on ``tile_credit`` in the third cycle after the quad's own, later only behind other credits of its lane. Its ``tile_first`` still counts for positions, tags and draw-state copies.
 
 While the clamps are closed, every signal from the slices reads as 0 in the always-on logic.
 
 Resets
 ------
 
-``rst_n`` resets the gclk domain: edge registers, credit queues, tile counters, draw-state copies, ``STATUS``, the dispatch stages and the power sequencer, which starts in the off state. ``tile_credit``, ``disp0_valid`` and ``disp1_valid`` fall with ``rst_n``. The sequencer reaches the off state on the third gclk edge after ``rst_n`` falls, and ``pwr_off_ack`` rises with it, because the acknowledge must not rise before the clamps have closed. The slices are reset through the sequencer. The cfg_clk domain keeps ``DRAW_STATE``, and the block reloads it after ``rst_n``, so tiles started after the on sequence use the programmed word. The tile buffer and the shader side are reset by the same ``rst_n``.
+``rst_n`` resets the gclk domain: edge registers, credit queues, tile counters, draw-state copies, ``STATUS``, the dispatch stages and the power sequencer, which starts in the off state. ``tile_credit``, ``disp0_valid`` and ``disp1_valid`` fall with ``rst_n``. The sequencer reaches the off state on the third gclk edge after ``rst_n`` falls, and ``pwr_off_ack`` rises with it, because the acknowledge must not rise before the clamps have closed. The sequencer runs on until then, so ``pwr_off_ack`` can still fall on the first or second edge. The slices are reset through the sequencer. The cfg_clk domain keeps ``DRAW_STATE``, and the block reloads it after ``rst_n``, so tiles started after the on sequence use the word that the cfg_clk side holds. The tile buffer and the shader side are reset by the same ``rst_n``.
 
-``cfg_rst_n`` resets the cfg_clk domain. ``DRAW_STATE`` returns to 0, and the gclk domain takes that word too, within 40 gclk cycles of the rising edge of ``cfg_rst_n``. Quads and warps keep flowing during ``cfg_rst_n``.
+``cfg_rst_n`` resets the cfg_clk domain. ``DRAW_STATE`` returns to 0, and the gclk domain takes that word too, within 40 gclk cycles of the rising edge of ``cfg_rst_n``. A release of ``cfg_rst_n`` shorter than three cfg_clk cycles may not be seen, and the 40 cycles then count from the next release of three cycles or more. A ``DRAW_STATE`` write whose ``reg_ack`` ``cfg_rst_n`` cuts may reach the gclk side before the reset's 0 does. Quads and warps keep flowing during ``cfg_rst_n``.
 
-Both resets are asserted asynchronously and released synchronously inside the block. Every register that takes reset through its data input sees the assertion on the same clock edge.
+Both resets are asserted asynchronously and released synchronously inside the block. Every register that takes reset through its data input sees the assertion on the same clock edge. A pulse of either reset that no clock edge samples resets its domain like a longer one.
 
 Test mode
 ---------
@@ -215,17 +215,17 @@ Chains 10i to 10i+9 belong to slice i and pass through its clamps. Chains 80 to 
 Where requests meet
 -------------------
 
-=================================================  ========================================================================================
+=================================================  ===================================================================================================
 Case                                               Outcome
-=================================================  ========================================================================================
+=================================================  ===================================================================================================
 ``DRAW_STATE`` written during a tile               the running tiles keep their copy; the next new tile takes the word, as under Draw state
 Two writes to ``DRAW_STATE`` in quick succession   the last word reaches the gclk side; a tile may see the first
 Register read of ``STATUS`` as an error is set     the read returns the old or the new value
 Warps of several slices ready on one port          order between slices free, as under Dispatch ports                                      
 A drop and a slice's pop on one lane in one cycle  both credits are returned, one pulse a cycle
-A quad during each step of the on or off sequence  accepted only while running, otherwise dropped and credited
+A quad during each step of the on or off sequence  accepted only while running, otherwise dropped and credited (Power sequencing)
 A lane starting tile t+2 early                     ``ORDER_ERROR`` set, processing goes on
 ``rst_n`` alone                                    gclk domain reset, credits re-granted, ``DRAW_STATE`` reloaded
 ``cfg_rst_n`` alone                                ``DRAW_STATE`` and its gclk copy return to 0, traffic goes on
-``pwr_off_req`` rising during the on sequence      back to the off state and ``pwr_off_ack`` stays 1, if sampled by edge 10
-=================================================  ========================================================================================
+``pwr_off_req`` rising during the on sequence      back to the off state and ``pwr_off_ack`` stays 1, if sampled at least 2 edges before it would fall
+=================================================  ===================================================================================================

@@ -29,7 +29,7 @@ Clock        Period     Domain       Notes
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks, with 5% derates early and late on cells and nets.
 
-``rst_n`` and ``cfg_rst_n`` each enter a reset synchroniser with asynchronous assertion and synchronous release. Its output passes two more plain flops before it reaches any synchronous reset, so assertion also reaches every register on one clock edge and its distribution is a timed path. All other flops take reset through their data input, because the kit's scan flops have no reset pin. The slices' reset is a registered output of the power sequencer.
+``rst_n`` and ``cfg_rst_n`` each enter a reset synchroniser with asynchronous assertion and synchronous release. Its output passes two more plain flops before it reaches any synchronous reset, so assertion also reaches every register on one clock edge and its distribution is a timed path. All other flops take reset through their data input, because the kit's scan flops have no reset pin. ``reg_ack``, ``tile_credit``, the dispatch valids and the slices' reset are also gated with the synchroniser's front stage, which falls with the reset pin and opens only once the plain flops have released, so that a reset pulse between two clock edges lets out no state from before it. The slices' reset is otherwise a registered output of the power sequencer.
 
 Draw state crosses from ``cfg_clk`` to ``gclk`` as a held word qualified by a two-phase toggle through a two-flop synchroniser, and ``STATUS`` crosses back the same way. Every crossing and asynchronous input is bounded by a ``set_max_delay`` of one gclk period with the clock latencies ignored, and has no hold check.
 
@@ -61,7 +61,7 @@ With W = ``COMPACT_WIDTH`` and n invocations, k = ceil(n/W) and the last write e
 
 A quad with at most W invocations leaves the select stage in one cycle, so the slice takes one quad per cycle. The select loop (remaining mask, next W set bits, fill count and buffer swap) closes in one cycle, with the selection made by prefix counts over the mask.
 
-A credit returns when the compare stage takes a quad from the FIFO. From the quad's cycle 0 the pop leaves the slice at the end of cycle 2, passes the clamp into the credit queue at the end of cycle 3 and stands on ``tile_credit`` in cycle 4. The tile buffer can send the next quad in cycle 5, so the round trip of about six cycles is well inside the nine credits per lane.
+A credit returns when the compare stage takes a quad from the FIFO. From the quad's cycle 0 the pop leaves the slice at the end of cycle 2, passes the clamp into the credit queue at the end of cycle 3, enters the ``tile_credit`` register at the end of cycle 4 and stands on the pin in cycle 5. The tile buffer can send the next quad in cycle 6, so the round trip of about six cycles is well inside the nine credits per lane.
 
 Sizing
 ------
@@ -179,7 +179,7 @@ Launch test
 
 A launch picked in cycle c takes the warp at edge c+2 and claims port 1's pick in cycle c+2, so the warp that port 1 would have picked in that cycle waits a cycle. The test therefore asks whether port 1 will want that edge for a first departure, from the flops that the choice reads in cycle c:
 
-- A waiting first departure of slice 2 or 3 stops a launch. It may still wait in cycle c+2 when port 1 takes another warp first, and a slice at four invocations a quad whose head port 1 takes in cycle c has its next warp standing in cycle c+2.
+- A waiting first departure of slice 2 or 3 stops a launch, unless it is the only warp that port 1 can take in cycle c. Beside other candidates it may still wait in cycle c+2 when port 1 takes another warp first, and a slice at four invocations a quad whose head port 1 takes in cycle c has its next warp standing in cycle c+2. A lone head is taken in cycle c, so a launch costs at most one cycle of wait to that next warp, while without it port 1 can idle in cycle c+2. With slices 2 and 3 at three invocations a quad a head of one of them waits in nearly every cycle, and the column's excess then found no cycle to launch in (bench case ``port1_idle_launch``, where port 1 idled one cycle in eight and slice 4 fell to 0.76).
 - A warp that slice 2 or 3 offered at the last edge and that its full capture register did not take stops a launch, since that warp goes in when the head leaves and stands by cycle c+2. Slices 2 and 3 have one entry, and a slice at four hands its next warp over at the edge at which its head leaves, so this flop is set only for a slice that was held back.
 - A waiting first departure of pair B (slice 5 or 7) stops a launch, since the pair's other slice often stands as soon as it leaves.
 - A waiting first departure of slice 1 stops a launch only when slice 1 offered a further warp at the last edge that was not taken. Otherwise it is picked in cycle c or c+1 on either port and has nothing standing in cycle c+2.
