@@ -376,6 +376,13 @@ foreach port [all_inputs -no_clocks] {
   incr port_buffers
 }
 puts "eco: $port_buffers input ports buffered again"
+
+# The open timer's slews within its margin and the input ports without a buffer count
+# as electrical misses of the routed input. This tool's own check sees neither, and the
+# sign-off fails both (west_cross_390/A at 0.322 ns and tile_first[1] in run t48, where
+# the input was kept for 0.5 ps of setup).
+dict incr input_figures electrical [expr {[llength [lsort -unique $slew_nets]] + $port_buffers}]
+show_figures input $input_figures
 set results [dict create eco_before $input_figures]
 dict set results eco_result [route_changes $nets_before $insts_before eco_result]
 
