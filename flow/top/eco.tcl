@@ -157,7 +157,7 @@ proc mend_detours {margin} {
 # ROUTES OF THE CHANGES
 # Legalization would move cells that the edits did not touch, and their nets, routed
 # again through the full channel, came back longer (_12304_ from 130 to 280 um in
-# run t36). Only new and resized cells move: the others are locked around it.
+# run t36). Only new, resized and moved cells move: the others are locked around it.
 proc route_changes {nets_before insts_before name} {
   set block [ord::get_db_block]
   set locked {}
@@ -165,7 +165,7 @@ proc route_changes {nets_before insts_before name} {
     if {![dict exists $insts_before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    if {[lindex [dict get $insts_before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+    if {[dict get $insts_before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -390,14 +390,65 @@ dict set results eco_result [route_changes $nets_before $insts_before eco_result
 # Where setup or an electrical limit still misses, the detours of the failing paths
 # on the new routes are mended again, and the electrical misses repaired (the half
 # of a mended detour ahead of its buffer can still be long for a weak driver).
+#
+# A slew buffer of the first round whose own net still misses the limit was routed
+# round a crowded band (west_cross_396/A at 0.437 ns in run r14: 306 um of wire from
+# the band's corner for 97 um of span). It moves beside the driver of its input net,
+# whose own route reached the load before, and drives the whole of it.
+proc move_slew_buffers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set others 0
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $report] {
+    set buffer ""
+    set iterm [$block findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match eco_slew* [[$other getInst] getName]]} {
+          set buffer [$other getInst]
+        }
+      }
+    }
+    if {$buffer eq ""} {
+      incr others
+      continue
+    }
+    set source ""
+    foreach input [$buffer getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        foreach other [[$input getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set source [$other getInst]
+          }
+        }
+      }
+    }
+    if {$source eq ""} {
+      incr others
+      continue
+    }
+    lassign [$source getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$buffer getName] moved beside [$source getName] for $pin_name"
+    incr moved
+  }
+  return [list $moved $others]
+}
+
 set first [dict get $results eco_result]
 if {[dict get $first setup] < 0 || [dict get $first electrical] > 0} {
   lassign [layout_snapshot] nets_before insts_before
   global_route -start_incremental
   set mended [mend_detours 0]
   if {[dict get $first electrical] > 0} {
-    repair_design
-    incr mended
+    lassign [move_slew_buffers] moved others
+    incr mended $moved
+    if {$others > 0} {
+      repair_design
+      incr mended
+    }
   }
   if {$mended > 0} {
     dict set results eco_second [route_changes $nets_before $insts_before eco_second]
