@@ -6,11 +6,10 @@ create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Every chain shifts. test_mode is 1 as well but is left free, because the open
-# timer passes no clock edge through a clock gate whose test enable is held, so a
-# case on it would leave every register behind a gate untimed, the slices' too.
-# It is timed below as a gclk input, like the data ports.
+# Shift mode: every chain shifts and test_mode opens the clamps, starts the
+# slice clock and releases the slice reset.
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -33,7 +32,7 @@ for {set chain 0} {$chain < 95} {incr chain} {
   lappend gclk_chains $chain
 }
 set gclk_inputs [get_ports [concat \
-  {tile_valid[*] tile_first[*] tile_data[*] disp0_ready disp1_ready test_mode} \
+  {tile_valid[*] tile_first[*] tile_data[*] disp0_ready disp1_ready} \
   [lmap chain $gclk_chains {format {scan_in[%d]} $chain}]]]
 set gclk_outputs [get_ports [concat \
   {tile_credit[*] disp0_valid disp0_data[*] disp1_valid disp1_data[*]} \
@@ -71,12 +70,6 @@ set_max_delay -ignore_clock_latency $async_bound -to $async_outputs
 set_false_path -hold -from $async_inputs
 # The same holds for the acknowledge at the power controller.
 set_false_path -hold -to $async_outputs
-
-# TEST MODE
-# test_mode is set before shift and held through it. On the cfg_clk side it reaches
-# only the reset bypasses of the synchronisers, which it holds released all through
-# shift, so none of its paths into cfg_clk switch in this mode.
-set_false_path -from [get_ports test_mode] -to [get_clocks cfg_clk]
 
 # CLOCK CROSSINGS
 # The two test clocks stay asynchronous and no chain crosses between them. The

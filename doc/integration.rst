@@ -136,29 +136,29 @@ Slices 0 and 1 and pairs 4/6 and 5/7 reach port 0, and slices 1, 2 and 3 and pai
 Throughput
 ----------
 
-The requirement is one quad a cycle on every slice, with both readies high, while each slice's quads give four invocations or fewer and the eight slices give at most 16 a cycle. A slice at four invocations a quad closes a warp every other cycle, so at 16 invocations both ports and the link must be busy in every cycle. The block meets the requirement on every named load of its bench and on nearly every draw of the load harness, but not on all of them. The chip's performance model should take the rates below, and the tile buffer's credits should not assume that a lane never stalls near the peak.
+The requirement is one quad a cycle on every slice, with both readies high, while each slice's quads give four invocations or fewer and the eight slices give at most 16 a cycle. A slice at four invocations a quad closes a warp every other cycle, so at 16 invocations both ports and the link must be busy in every cycle. Every load of the bench inside the requirement passes from the bench's own starts, but the named loads from other start phases and a few drawn loads leave a slice below 0.97 quads a cycle. The chip's performance model should take the rates below, and the tile buffer's credits should not assume that a lane never stalls near the peak.
 
-The load harness (``runs/launch_test.rst``, runs h18 and h19 on the released RTL, seeds 11 and 23) draws 1,000 loads of each kind, starts each lane in a drawn cycle, and measures 400 cycles after 150 of settling. It gives the lowest rate of any slice and the share of draws in which some slice stays below 0.97 quads a cycle:
+The load harness (``runs/reset_launch_shift.rst``, runs h24 and h25 on the RTL of commit be35263, seeds 11 and 23) draws 1,000 loads of each kind, starts each lane in a drawn cycle, and measures 400 cycles after 150 of settling. It gives the lowest rate of any slice and the share of draws in which some slice stays below 0.97 quads a cycle:
 
 =============================================================  ==============  ==============
-Kind of load                                                   Seed 11 (h18)   Seed 23 (h19)
+Kind of load                                                   Seed 11 (h24)   Seed 23 (h25)
 =============================================================  ==============  ==============
-every cycle inside the requirement                             0.973, 0.0%     0.958, 0.1%
-full load, 12 to 16 invocations a cycle                        0.875, 0.8%     0.938, 0.6%
-the bench's twelve named loads                                 0.875, 0.6%     0.875, 0.9%
-inside the requirement on average only                         0.885, 10.7%    0.900, 12.5%
-slices 0, 4 and 6 above 8 invocations on average               0.838, 43.3%    0.825, 44.0%
+every cycle inside the requirement                             0.973, 0.0%     0.968, 0.1%
+full load, 12 to 16 invocations a cycle                        0.875, 0.6%     0.950, 0.5%
+the bench's twelve named loads                                 0.875, 0.6%     0.875, 1.1%
+inside the requirement on average only                         0.885, 11.2%    0.900, 12.8%
+slices 0, 4 and 6 above 8 invocations on average               0.870, 33.1%    0.873, 33.9%
 above 16 invocations (oversubscribed)                          0.478, 100%     0.490, 100%
 =============================================================  ==============  ==============
 
 The first three kinds never go above 16 invocations in a cycle. Their misses are all on a slice whose capture register holds one warp (slices 0 to 5) at four invocations a quad, where each cycle that the slice is held back loses one quad for good, at 14.5 to 16 invocations a cycle:
 
-- Both ports are the cut. In slices_3_and_4_at_four (lanes 2, 0, 2, 4, 4, 2 to 3, 1 and 0) and heavy_4_and_5 (1, 1, 1, 1, 4, 4, 2 and 2) port 0, port 1 and the link are busy in nearly every cycle, and slice 4 falls to 0.875 to 0.968 in some start phases.
+- Both ports are the cut. In slices_3_and_4_at_four (lanes 2, 0, 2, 4, 4, 2 to 3, 1 and 0) and heavy_4_and_5 (1, 1, 1, 1, 4, 4, 2 and 2) port 0, port 1 and the link are busy in nearly every cycle, and slice 3 or 4 falls to 0.875 to 0.968 in some start phases. In column_with_slice1_at_two (4, 2, 4, 0, 2, 0, 4 and 0) slice 0 falls to 0.875.
 - The link is the cut. Slices 0, 4 and 6 reach only port 0 and the link, so above 8 invocations a cycle of theirs the link must carry the excess, and each launch claims port 1's pick two cycles later. In the full-load draws slice 0 or 4 falls to 0.875 to 0.968 where slices 0, 4 and 6 give 8.5 to 11 invocations a cycle.
 - Port 1 alone serves slices 2 and 3. With both at four, port 1 has no room for the link or for slice 1 and pair 5/7, and one full-load draw (lanes 4, 0, 4, 4, 3, 1, 0 and 0) held slices 2 and 3 at 0.875.
 - The tile buffer's order rule holds every lane to the slowest: a lane whose slice falls behind holds the tiles of the others, so the bench's rates of the other slices drop with it.
 
-Above 16 invocations in some cycles (the last three kinds) the shares below 0.97 are those of the table, and when the ports are oversubscribed every slice still gets a share of them. The wait bounds hold on every load: while both readies are high, a slice's oldest warp is on a port at most 13 cycles after the later of its handover and its slice's previous departure, and every warp at most 26 cycles after its handover (interface specification, Dispatch ports). The longest waits seen were 17 cycles from a handover in the harness and 12 cycles as the oldest in the bench (run b8).
+Above 16 invocations in some cycles (the last three kinds) the shares below 0.97 are those of the table, and when the ports are oversubscribed every slice still gets a share of them. The wait bounds hold on every load: while both readies are high, a slice's oldest warp is on a port at most 13 cycles after the later of its handover and its slice's previous departure, and every warp at most 26 cycles after its handover (interface specification, Dispatch ports). The longest waits seen were 17 cycles from a handover in the harness and 11 cycles as the oldest in the bench (run b9).
 
 Clocks and port budgets
 -----------------------
@@ -229,7 +229,7 @@ A slice holds 5,433 flops in its ten chains. No chain holds more than 700 flops.
 
 Shift mode is entered with ``test_mode`` at 1 (static) and ``scan_en`` at 1, with both clocks at 10 ns. Each chain then moves one bit a clock, the gclk chains on ``gclk`` and chain 95 on ``cfg_clk``. No chain crosses between the clocks. Test mode opens the clamps and runs the slices, so VDD_MS must be on before ``test_mode`` rises. Because test mode also holds the resets released, the block is reset again with ``test_mode`` at 0 before functional use. In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 
-Only shift is constrained. A capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is timed by neither mode. The timing views carry no arcs on ``scan_in``, ``scan_en`` or ``test_mode``, because they are built in the functional mode where those ports are constant, so shift timing at the chip level needs the shift constraints with the netlist and parasitics.
+Only shift is constrained. A capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is timed by neither mode. The timing views carry no arcs on ``scan_in``, ``scan_en`` or ``test_mode``, because they are built in the functional mode where those ports are constant, so shift timing at the chip level needs the shift constraints with the netlist and parasitics. In the open timer, ``test_mode`` held at 1 holds the test enable of every clock gate, and the timer then passes no clock through the gates, so the registers behind them (every slice flop and the top's port, skid, capture and link registers) go untimed in shift. The layout tool and the sign-off time them. A chip-level shift timing in the open timer needs a view of the kit's clock gate whose clock arc does not depend on the test enable.
 
 Pins and abstracts
 ------------------
