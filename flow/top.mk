@@ -3,7 +3,7 @@ TOP_THREADS ?= 3
 TOP_RTL ?= $(sort $(wildcard rtl/srs_top*.sv)) \
   rtl/srs_clamp.sv rtl/srs_clock_gate.sv rtl/srs_reset_sync.sv rtl/srs_sync.sv
 TOP_SDC := constraints/srs_top_func.sdc
-TOP_COMMON := flow/common.tcl flow/top/setup.tcl $(TOP_SDC)
+TOP_COMMON := flow/common.tcl flow/top/setup.tcl $(TOP_SDC) constraints/srs_top_shift.sdc
 
 # The slice comes in as a macro: its ports from its RTL, its size and pins from its
 # abstract, its timing from its view at each corner.
