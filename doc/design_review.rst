@@ -226,8 +226,8 @@ The changed plan (the dispatch merge with the link) was reviewed from the requir
    * - E3
      - The rules miss the requirement in general: 60 of 800 random loads inside it leave a slice below 0.99, although a schedule exists for every load of 16 within the plan's structural limits.
      - high
-     - Partly met. A held-back slice can leave again in the next cycle (a make-up), and the capture registers of slices 6 and 7 have second entries, so a hold no longer costs those slices a quad (review K1 to K6, L1 to L8). In the load harness on the block's own RTL 24 of 3,000 draws inside the requirement leave a slice below 0.97, against 168 with the choice of cc0086d; all of them are at 14.5 to 16 invocations a cycle, mostly on a slice of one entry. Second entries on more slices met more draws but did not route (runs w2 and w3).
-     - Open: the load harness (``runs/dispatch_harness.rst``, runs h12 and h17). The five dispatch runs pass every named, every-cycle and full-load case and fail only in phases above 16 invocations in some cycles (``signoff/pending``, run b7).
+     - Partly met. A held-back slice can leave again in the next cycle (a make-up), and the capture registers of slices 6 and 7 have second entries, so a hold no longer costs those slices a quad (review K1 to K6, L1 to L8). In the load harness on the block's own RTL 12 of 3,000 draws inside the requirement leave a slice below 0.97 at seed 11 and 17 at seed 23, against 168 and 154 with the choice of cc0086d; all of them are on a slice of one entry at three or four invocations a quad. Second entries on more slices met more draws but did not route (runs w2 and w3). A head of slice 2 or 3 that is port 1's only candidate no longer stops a launch, which mended two start loads left at 0.757 and 0.765 (bench cases ``port1_idle_launch`` and ``west_behind``).
+     - Open: the load harness (``runs/reset_launch_shift.rst``, runs h24 and h25). The dispatch runs pass every named, every-cycle and full-load case and both start loads, and four of the five fail only in phases above 16 invocations in some cycles (``signoff/pending``, run b9).
    * - E4
      - The launch register's "free at the next edge" can be read as one launch every three cycles, the link at 0.25 warp a cycle.
      - medium

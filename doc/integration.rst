@@ -16,7 +16,7 @@ Slice  Origin (um)          Slice  Origin (um)
 
 Behaviour at the ports and registers is defined in the interface specification (*Shading-rate selector interface*). These notes add what the chip needs around it. Where they repeat a rule of the specification, the specification wins.
 
-The block is not signed off. Both levels are laid out from RTL to GDS and judged by the sign-off command in one run from a clean checkout, the last being r13 (release 1.3, commit 9ed2930, on the RTL frozen at commit 9f7a4c3). The slice passes. The top is open on one miss of the requirements, the load envelope of its dispatch merge (see Dispatch), which also leaves its coverage and mutants unjudged by that run. The figures below are those of r13 (slice runs s19 and s20, top runs t45 and t46, flat timing f6) where no other run is named.
+The block is not signed off. Both levels are laid out from RTL to GDS and judged by the sign-off command in one run from a clean checkout, the last being r15 (commit f10c340, on the RTL of commit be35263). The slice passes. The top is open on one miss of the requirements, the load envelope of its dispatch merge (see Dispatch), which also leaves its coverage and mutants unjudged by that run. The figures below are those of r15 (slice runs s22 and s23, top runs t53 and t54, flat timing f8) where no other run is named. The last release is 1.3 (run r13, commit 9ed2930).
 
 ``make handoff`` collects the views of both levels in ``build/handoff/srs_top`` and ``build/handoff/srs_slice``, with a ``SHA256SUMS`` list:
 
@@ -39,14 +39,14 @@ Supplies and bumps
 
 =======  ========  ============================  =====  ===========  ==========  ===========  =====  =====
 Net      Domain    Supplies                      Sites  Feed points  Edge-heavy  Two-inv.     Drop   Drop
-                                                                     power       power        (t45)  (t46)
+                                                                     power       power        (t53)  (t54)
 =======  ========  ============================  =====  ===========  ==========  ===========  =====  =====
-VDD      PD_TOP    top logic, clamps, sequencer  12     71           36.6 mW     34.4 mW      1.63%  1.50%
-VDD_MS   PD_MS     the eight slices              16     115          114.2 mW    134.9 mW     1.21%  1.43%
-VSS      both      both                          16     208          --          --           1.78%  1.88%
+VDD      PD_TOP    top logic, clamps, sequencer  12     71           36.6 mW     34.3 mW      1.65%  1.50%
+VDD_MS   PD_MS     the eight slices              16     115          114.2 mW    135.0 mW     1.21%  1.43%
+VSS      both      both                          16     208          --          --           1.73%  1.76%
 =======  ========  ============================  =====  ===========  ==========  ===========  =====  =====
 
-The power figures are those of runs t45 and t46 at the typical corner, on the routed top of run r13 with the bump map above, with each slice at its own run's power at the stream (14.28 mW in run s19, 16.86 mW in run s20). The block's drop limit of 2.4% at the peak is shared as 0.4% inside a slice and 2.0% in the top, from bump to cell or slice pin. VDD is worst at a cell at (323.3, 113.7) um at both streams, VSS at a leaf clock buffer of the south channel at (192.5, 20.0) um, and VDD_MS at slice 6.
+The power figures are those of runs t53 and t54 at the typical corner, on the routed top of run r15 with the bump map above, with each slice at its own run's power at the stream (14.28 mW in run s22, 16.87 mW in run s23). The block's drop limit of 2.4% at the peak is shared as 0.4% inside a slice and 2.0% in the top, from bump to cell or slice pin. VDD is worst at a cell at (323.0, 113.7) um at both streams, VSS at a cell of the south channel at (192.0, 28.1) um, and VDD_MS at slice 6.
 
 The bumps sit on a 50 um array whose origin is (20.0, 8.0) um in the block's coordinates, so a row of sites lies in every horizontal channel (y = 8, 108, 208 and 308 um) and the rows between lie over the middle of each row of slices. The top's M8 and M9 straps are drawn for these sites, so the chip's bump array must pass through that point when the block is placed. A site whose centre lies over a slice carries VDD_MS. Of the others, one in three (column plus row a multiple of three, counted from the origin) carries VDD and the rest VSS, because VSS also returns the slices' current. The sites at (220, 8), (220, 208) and (70, 8) um carry VDD as well, for the south channel east of x = 200 um, the corner of the spine, where the top's logic is densest, and the south channel west of x = 120 um; the site at (20, 8) um carries VSS, beside port 0's registers at the west end of the south channel. A site counts when its centre is inside the L and off its edge.
 
@@ -178,12 +178,12 @@ The insertion delay is the mean clock arrival at the registers, counted from the
 =====================  ========  ========  ========  ===
 Clock pin              SS        TT        FF        Run
 =====================  ========  ========  ========  ===
-``srs_top/gclk``       526.3 ps  379.1 ps  294.8 ps  t45
-``srs_top/cfg_clk``    205.8 ps  154.8 ps  125.6 ps  t45
-``srs_slice/gclk``     157.4 ps  114.9 ps  91.6 ps   s19
+``srs_top/gclk``       501.2 ps  360.8 ps  281.9 ps  t53
+``srs_top/cfg_clk``    209.4 ps  156.8 ps  126.6 ps  t53
+``srs_slice/gclk``     157.4 ps  114.9 ps  91.6 ps   s22
 =====================  ========  ========  ========  ===
 
-In run t45 the 3,674 registers on gclk port paths lie within 17.1 ps of the mean at SS (the bar is 44.4 ps) and the 43 on cfg_clk port paths within 1.0 ps. The top's tree is described in the plan (Clocks and resets). Inside the top the slices' clock runs behind delay buffers after the clock gate, because the slices' own trees shrink more from SS to FF than the top's wire-heavy tree.
+In run t53 the 3,675 registers on gclk port paths lie within 25.0 ps of the mean at SS (the bar is 44.4 ps) and the 44 on cfg_clk port paths within 1.2 ps. The top's tree is described in the plan (Clocks and resets). Inside the top the slices' clock runs behind delay buffers after the clock gate, because the slices' own trees shrink more from SS to FF than the top's wire-heavy tree.
 
 Every budget counts from the mean clock arrival at the block's registers, not from the clock pin. An input budget is the part of the period that the outside logic may take before the pin, and an output budget is the part that the outside logic keeps after the pin. The minimum delay is 0 on all budgeted ports, and the lane inputs are padded for hold against it. A tile buffer whose registers see ``gclk`` earlier than the block's registers gains that time for setup but must add it as delay for hold.
 
@@ -218,14 +218,14 @@ Scan
 The scan ports are ``scan_in[95:0]``, ``scan_out[95:0]``, ``scan_en`` and ``test_mode``. All flops are scan flops except those of the reset synchronisers. The chains are stitched by location in the layout, and each holds flops of one clock:
 
 ==================  ====================================  =======  ============================
-Chains              Flops of                              Clock    Flops per chain (run t45)
+Chains              Flops of                              Clock    Flops per chain (run t53)
 ==================  ====================================  =======  ============================
 10i to 10i+9        slice i, through its clamps           gclk     537 to 544
-80 to 94            the top                               gclk     614 to 619
+80 to 94            the top                               gclk     616 to 619
 95                  the top                               cfg_clk  83
 ==================  ====================================  =======  ============================
 
-A slice holds 5,433 flops in its ten chains. No chain holds more than 700 flops. The scan shift simulation of the routed netlists (run sc7) shifted all 96 chains.
+A slice holds 5,433 flops in its ten chains. No chain holds more than 700 flops. The scan shift simulation of the routed netlists (run sc8) shifted all 96 chains.
 
 Shift mode is entered with ``test_mode`` at 1 (static) and ``scan_en`` at 1, with both clocks at 10 ns. Each chain then moves one bit a clock, the gclk chains on ``gclk`` and chain 95 on ``cfg_clk``. No chain crosses between the clocks. Test mode opens the clamps and runs the slices, so VDD_MS must be on before ``test_mode`` rises. Because test mode also holds the resets released, the block is reset again with ``test_mode`` at 0 before functional use. In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 
@@ -277,7 +277,7 @@ The views are written from the final layout and its extracted parasitics, one se
 
 Figures that are estimates or rest on abstracts:
 
-- Run t45's setup of +30.1 ps at SS and hold of +0.6 ps at FF, and the top's timing views, see the slices only through their views. The flat timing of the top with the slices' netlists in the open timer (run f6) gives +26.0 ps setup at SS and +6.0 ps hold at FF, +12.9 ps inside the slices.
+- Run t53's setup of +28.0 ps at SS and hold of +6.3 ps at FF, and the top's timing views, see the slices only through their views. The flat timing of the top with the slices' netlists (run f8) gives +15.6 ps setup at SS and +8.1 ps hold at FF, +12.9 ps inside the slices and +9.4 ps across their boundary.
 - The power figures take their activity from a simulation without cell delays, which leaves out glitch power.
 - The quick drop estimates on the placed top (runs e1 to e6) compare grids. They are not sign-off figures, and on t19's placement they read VDD and VSS 30 to 46% high and VDD_MS 24% low against the sign-off.
 

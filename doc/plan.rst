@@ -304,8 +304,10 @@ The RTL was first frozen at commit 161512c, whose last change gave the top 96 sc
 - Commit cc0086d: the dispatch merge with the link (see Dispatch merge). Slices 0, 4 and 6 reached only port 0 and slices 2, 3, 5 and 7 only port 1, so a group above 8 invocations a cycle shared one port although the two carry 16. The bench's dispatch run failed in its column phases (port 0 idle in 2 to 5 of 400 cycles with slices 0, 4 and 6 at 8.5 to 9.0 a cycle), and review items C2 and M2 named the load envelope as the cause.
 - Two later choices for review item E3 (home ports, and the same with the fixes of review items F1 and F2) were modelled, reviewed and run in the bench, but not built: both route about 95 ps short of setup at the slow corner and neither meets every load inside the requirement (``runs/choice_model.rst``).
 - Commit 6759a8e: make-up departures, second capture entries on slices 6 and 7 and the count of warps against pops (see Make-up departures), for review item E3 and the five failing dispatch runs. On cc0086d 168 of 3,000 draws inside the requirement left a slice below 0.97 quads a cycle in the load harness, and the dispatch runs failed on the named loads heavy_4_and_5 and heavy_6_and_7 (0.750) on every seed. With this RTL 24 draws miss, every named, every-cycle and full-load case of the five dispatch runs passes, and they fail only on loads above 16 invocations in some cycles (``runs/dispatch_harness.rst``, ``runs/bench.rst``).
-- Commit 9f7a4c3, where the RTL is frozen now: the link's launch test looks at the cycle that the launch claims (see Launch test), for review item L2. With the old test port 1 lost a cycle in 12 in column_with_slice1_at_two from one start (slices 0 and 6 at 0.917 and 0.920), and launches in claimed cycles took every other cycle of port 1 from slices 2 and 3 in late_2_and_3_beside_launches (0.677). Both pass with the new test, the load harness's bound misses went from 24 and 17 (seeds 11 and 23) to 14 and 16, and the lowest rate of the every-cycle and full-load draws from 0.682 to 0.875 (``runs/launch_test.rst``). Synthesis reads -95.6 ps at the slow corner with ideal wires (6759a8e -73.2 ps), worst from ``waited`` to ``behind[7]`` through the comparisons and the ports' candidates, and 29,253 cells. After placement and repair the worst path of the choice reads -58.0 ps with ideal clocks (the leave flop of slice 4 to ``turn_7``; 6759a8e +63.0 ps), +8.5 ps after the clock tree, and +4.5 ps after the repair on the global routes (run o16, 6759a8e +15.3 ps). Routed, it reads -57.1 ps, and -115.5 ps after the ECO (runs r12, t35 and t36): nets from the shared select to the near select take detours of up to 290 um through the full south channel, so this RTL had no sign-off then (``runs/release_1_3.rst``). The ECO now mends those detours (run t44, ``runs/l2_closure.rst``).
+- Commit 9f7a4c3: the link's launch test looks at the cycle that the launch claims (see Launch test), for review item L2. With the old test port 1 lost a cycle in 12 in column_with_slice1_at_two from one start (slices 0 and 6 at 0.917 and 0.920), and launches in claimed cycles took every other cycle of port 1 from slices 2 and 3 in late_2_and_3_beside_launches (0.677). Both pass with the new test, the load harness's bound misses went from 24 and 17 (seeds 11 and 23) to 14 and 16, and the lowest rate of the every-cycle and full-load draws from 0.682 to 0.875 (``runs/launch_test.rst``). Synthesis reads -95.6 ps at the slow corner with ideal wires (6759a8e -73.2 ps), worst from ``waited`` to ``behind[7]`` through the comparisons and the ports' candidates, and 29,253 cells. After placement and repair the worst path of the choice reads -58.0 ps with ideal clocks (the leave flop of slice 4 to ``turn_7``; 6759a8e +63.0 ps), +8.5 ps after the clock tree, and +4.5 ps after the repair on the global routes (run o16, 6759a8e +15.3 ps). Routed, it reads -57.1 ps, and -115.5 ps after the ECO (runs r12, t35 and t36): nets from the shared select to the near select take detours of up to 290 um through the full south channel, so this RTL had no sign-off then (``runs/release_1_3.rst``). The ECO now mends those detours (run t44, ``runs/l2_closure.rst``).
 - Commit 0089693 gave each slice's clamps a copy of the clamp flag, because with the choice above the south channel (run o18) the one flag in the notch corner reached slice 6's second entry 85 ps late. Commit 253ff08 took it back: those regions routed with more detours than the flow's (runs t41 to t43), and with the flow's regions the copies only moved the placement (runs o21 and o24), where the one flag meets timing.
+- Commit 93326c8: the reset synchroniser's gate on ``reg_ack``, ``tile_credit``, the dispatch valids and the slices' reset opens only once the synchronous reset has released, because a reset pulse between two clock edges opened it on the edge at which that reset first acted and let a warp from before the pulse out on ``disp1_valid`` and an acknowledged ``DRAW_STATE`` write be lost. The on sequence no longer waits for the reload of ``DRAW_STATE`` while the cfg_clk side is in reset, because with ``cfg_rst_n`` held after ``rst_n`` the acknowledge stayed 1 until about 24 edges after ``cfg_rst_n`` rose (bench cases ``reset_pulse``, ``cfg_reset_pulse`` and ``cfg_release_late``).
+- Commit be35263, where the RTL stands now: a head of slice 2 or 3 that is port 1's only candidate no longer stops a launch (see Launch test), because two loads inside the requirement left slice 4 at 0.757 and slice 0 at 0.765 quads a cycle (bench cases ``port1_idle_launch`` and ``west_behind``, ``runs/reset_launch_shift.rst``). The load harness's bound misses went from 14 and 16 (seeds 11 and 23) to 12 and 17. The routed top meets setup by +28.0 ps at SS in the sign-off (run t53), worst from slice 4's capture flag to ``turn_7``.
 
 Rules settled in the second review
 ----------------------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that reached a stage worth recording. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, hold at SS unless FF is named. Before the clock tree the clock is ideal and the wires are estimated from placement. Runs s4, s5, s7 to s9, s12, s13, s15, s17, t14, t17, t21, t23, t24, t26, t28, t29, t31, t38, t44, s19, rs5, t45, rt4, w6 and rt3 give the sign-off command's figures, the others the layout tool's. Placement trials p1 to p6, grid estimates g1 to g7 and global routes o0 to o18 are in one table of their record each; the first and best lines stand here. Runs e1 to e4 are quick drop estimates on the placed top, f1 is the flat timing of the top with its eight slices, and sc1 the scan shift simulation of the routed netlists; the sign-off figures of t13 are in ``excerpts/``. Overflow is that of a global route, in tracks beyond the router's 25% reserve.
+One line per run that reached a stage worth recording. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, hold at SS unless FF is named. Before the clock tree the clock is ideal and the wires are estimated from placement. Runs s4, s5, s7 to s9, s12, s13, s15, s17, t14, t17, t21, t23, t24, t26, t28, t29, t31, t38, t44, s19, rs5, t45, rt4, w6, rt3, t49, s21, t50, s22 and t53 give the sign-off command's figures, the others the layout tool's. Placement trials p1 to p6, grid estimates g1 to g7 and global routes o0 to o18 are in one table of their record each; the first and best lines stand here. Runs e1 to e4 are quick drop estimates on the placed top, f1 is the flat timing of the top with its eight slices, and sc1 the scan shift simulation of the routed netlists; the sign-off figures of t13 are in ``excerpts/``. Overflow is that of a global route, in tracks beyond the router's 25% reserve.
 
 ====  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 Run   Level  Stage reached               WNS (ps)             TNS (ps)  Hold (ps)   Overflow              DRC          Cell area (um2)      Record
@@ -174,6 +174,28 @@ t46   top    power and IR, two_inv       --                   --        --      
 f6    block  flat timing of r13          +26.0                0         +6.0 (FF)   --                    --           --                   release_1_3.rst
 sc7   block  scan shift of r13           --                   --        --          --                    --           --                   release_1_3.rst
 rt4   top    release run, FAIL (open)    +30.1                0         +0.6 (FF)   7,951 tracks          3 (router)   6,856                release_1_3.rst
+t47   top    routed, resets mended       +41.2                0         +4.3 (FF)   7,558 tracks          --           --                   reset_launch_shift.rst
+t48   top    routed, lone head           +16.1                0         +8.2 (FF)   5,669 tracks          --           --                   reset_launch_shift.rst
+t49   top    ECO, first round kept       +28.0                0         +6.3 (FF)   5,669 tracks          --           --                   reset_launch_shift.rst
+h20   top    RTL of 9f7a4c3, s11         --                   --        --          --                    --           --                   reset_launch_shift.rst
+h21   top    RTL of 9f7a4c3, s23         --                   --        --          --                    --           --                   reset_launch_shift.rst
+h22   top    lone head, s11              --                   --        --          --                    --           --                   reset_launch_shift.rst
+h23   top    lone head, s23              --                   --        --          --                    --           --                   reset_launch_shift.rst
+h24   top    RTL of be35263, s11         --                   --        --          --                    --           --                   reset_launch_shift.rst
+h25   top    RTL of be35263, s23         --                   --        --          --                    --           --                   reset_launch_shift.rst
+b9    block  testbench of be35263        --                   --        --          --                    --           --                   reset_launch_shift.rst
+r14   block  make signoff, clean, FAIL   --                   --        --          --                    --           --                   reset_launch_shift.rst
+s21   slice  whole sign-off, PASS        +19.3                0         +10.8 (FF)  0                     0            4,275                reset_launch_shift.rst
+t50   top    whole sign-off, FAIL        +28.0                0         -3.3 (FF)   5,630 tracks          --           --                   reset_launch_shift.rst
+f7    block  flat timing of r14          +30.2                0         +2.4 (FF)   --                    --           --                   reset_launch_shift.rst
+t52   top    ECO round two, r14          +30.1                0         +7.9 (FF)   5,630 tracks          --           --                   reset_launch_shift.rst
+r15   block  make signoff, clean         --                   --        --          --                    --           --                   reset_launch_shift.rst
+s22   slice  whole sign-off, PASS        +19.3                0         +10.8 (FF)  0                     0            4,275                reset_launch_shift.rst
+s23   slice  power and IR, two_inv       --                   --        --          --                    --           --                   reset_launch_shift.rst
+t53   top    whole sign-off, OPEN        +28.0                0         +6.3 (FF)   5,578 tracks          3 (router)   6,977                reset_launch_shift.rst
+t54   top    power and IR, two_inv       --                   --        --          --                    --           --                   reset_launch_shift.rst
+f8    block  flat timing of r15          +15.6                0         +8.1 (FF)   --                    --           --                   reset_launch_shift.rst
+sc8   block  scan shift of r15           --                   --        --          --                    --           --                   reset_launch_shift.rst
 ====  =====  ==========================  ===================  ========  ==========  ====================  ===========  ===================  ===================
 
-The synthesis slacks of s1, m2 and m3 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs s19 and t45 (clean-checkout run r13). ``excerpts/`` keeps the verdict lines of the sign-off runs.
+The synthesis slacks of s1, m2 and m3 are the synthesis tool's own estimate with ideal wires, before any repair. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs s22 and t53 (clean-checkout run r15). ``excerpts/`` keeps the verdict lines of the sign-off runs.
