@@ -174,7 +174,7 @@ The power controller may change ``pwr_off_req`` only while ``pwr_off_ack`` equal
 
 VDD_MS may be switched off only while ``pwr_off_ack`` is 1.
 
-Both sequences take a fixed number of gclk cycles. Edges are counted from the gclk edge that first samples the new level of ``pwr_off_req`` (edge 0), and an output that changes on edge n is seen after that edge.
+Both sequences take a fixed number of gclk cycles, unless a drain or the reload after ``rst_n`` holds them as described below. Edges are counted from the gclk edge that first samples the new level of ``pwr_off_req`` (edge 0), and an output that changes on edge n is seen after that edge.
 
 ======================================================  ===========================================================================
 Event                                                   gclk edge
