@@ -188,7 +188,7 @@ first sample of ``pwr_off_req`` after ``rst_n``         5 after the rising edge 
 
 The drain ends once the block has been seen empty on four edges in a row. When the block is still not empty on edge 3 or later, ``pwr_off_ack`` rises on the 11th edge after the last such edge instead. The block is not empty on the edge that takes its last warp from a port, and can stay so for one more edge.
 
-With the request already low when ``rst_n`` rises, the on sequence counts from that fifth edge. While the cfg_clk side is out of reset, the on sequence also waits until the block has reloaded ``DRAW_STATE`` after ``rst_n``. ``pwr_off_ack`` then falls no later than the edge on which it would fall without the wait or the 40th gclk edge after the later rising edge of ``rst_n`` and ``cfg_rst_n``, whichever is later.
+With the request already low when ``rst_n`` rises, the on sequence counts from that fifth edge. While the cfg_clk side is out of reset, the on sequence also waits until the block has reloaded ``DRAW_STATE`` after ``rst_n``. ``pwr_off_ack`` then falls no later than the edge on which it would fall without the wait or the 40th gclk edge after the rising edge of ``rst_n``, whichever is later.
 
 A request of 1 sampled from edge 1 until two edges before the edge on which ``pwr_off_ack`` would fall aborts the on sequence (edges 1 to 10 when the on sequence does not wait for the reload). ``pwr_off_ack`` stays 1, the clamps stay closed, and the block is back in the off state by the eighth edge after that sample. A request that falls again before then starts the next on sequence only from the off state, so ``pwr_off_ack`` can fall after edge 12 of it, but no later than edge 12 or the 19th edge after the abort's sample, whichever is later. A request of 1 sampled later comes too late. ``pwr_off_ack`` falls as it would have, and the off sequence follows, counted from that sample. The handshake rule never allows an abort. It is defined for a controller that breaks the rule, such as one that takes the acknowledge raised by ``rst_n`` alone for the off state.
 
